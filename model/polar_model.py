@@ -20,7 +20,9 @@ METRIC_INVALID = 4095
 METRIC_SAT = 4094
 OFFSET_MAX = 65535
 CODE_LENGTHS = {0: 128, 1: 256, 2: 512}
-LIST_SIZES = (4, 8)
+LIST_SIZES = (4, 5, 6, 7, 8)
+# sorter key of a missing path, above every metric
+PAD_KEY = 1 << 12
 
 # CRC-24C, D^24 + D^23 + D^21 + D^20 + D^17 + D^15 + D^13 + D^12 + D^8 + D^4 + D^2 + D + 1
 CRC_POLY = 0x1B2B117
@@ -240,7 +242,7 @@ def _select(first, second):
     return [a if a[0] <= b[0] else b for a, b in zip(first, second)]
 
 
-def _prune_path(path, metrics, first_u3, list_size):
+def _prune_path(path, metrics, first_u3, width):
     wires = [None] * 16
     for q in range(8):
         first = q + 8 * int(first_u3[q])
@@ -252,11 +254,16 @@ def _prune_path(path, metrics, first_u3, list_size):
     _sort(wires, 0, 8, True)
     _sort(wires, 8, 8, False)
     pruned = _select(wires[:8], wires[8:])
-    if list_size == 4:
+    if width == 4:
         for i in range(4):
             _exchange(pruned, i, i + 4, True)
         pruned = pruned[:4]
     return pruned
+
+
+def network_width(list_size):
+    """Paths of the sorter network: the power of two at or above the list size."""
+    return 1 << (list_size - 1).bit_length()
 
 
 def sorter(metrics, first_u3, list_size=8):
@@ -264,24 +271,31 @@ def sorter(metrics, first_u3, list_size=8):
 
     metrics is L x 16 (candidate c of path p) and first_u3 is L x 8. Returns
     the survivor metrics, parents and candidate bits (survivor i at index i)
-    and the smallest survivor metric as the network finds it.
+    and the smallest survivor metric as the network finds it. The network is
+    built for the next power of two P, and paths L to P - 1 enter as pads.
     """
     if list_size not in LIST_SIZES:
         raise ValueError(f"LIST_SIZE {list_size} is not supported")
-    lists = [_prune_path(p, metrics[p], first_u3[p], list_size) for p in range(list_size)]
+    width = network_width(list_size)
+    lists = [_prune_path(p, metrics[p], first_u3[p], width) for p in range(list_size)]
+    lists += [[(PAD_KEY, p, 0)] * width for p in range(list_size, width)]
 
-    # merge tree
+    # merge tree; with L < P the last select pairs ascending wire i with
+    # descending wire P - L + i, which keeps the best L of the two lists
     while len(lists) > 1:
         combined = []
         for g in range(len(lists) // 2):
             ascending = list(lists[2 * g])
             descending = list(lists[2 * g + 1])
-            _merge(ascending, 0, list_size, True)
-            _merge(descending, 0, list_size, False)
-            combined.append(_select(ascending, descending))
+            _merge(ascending, 0, width, True)
+            _merge(descending, 0, width, False)
+            if len(lists) == 2:
+                combined.append(_select(ascending[:list_size], descending[width - list_size:]))
+            else:
+                combined.append(_select(ascending, descending))
         lists = combined
     survivors = lists[0]
-    head, tail = ascending[0], descending[list_size - 1]
+    head, tail = ascending[0], descending[width - 1]
     best = head[0] if head[0] <= tail[0] else tail[0]
     return ([w[0] for w in survivors], [w[1] for w in survivors], [w[2] for w in survivors], best)
 

@@ -3,18 +3,19 @@ module sort_select
   import polar_pkg::*;
 #(
   parameter int ID_W     = 4,
+  parameter int KEY_W    = METRIC_W,
   parameter bit ADD_SIDE = 1'b0,
-  localparam int OUT_W   = ID_W + METRIC_W + (ADD_SIDE ? 1 : 0)
+  localparam int OUT_W   = ID_W + KEY_W + (ADD_SIDE ? 1 : 0)
 ) (
-  input  logic [ID_W+METRIC_W-1:0] in_i,
-  input  logic [ID_W+METRIC_W-1:0] in_j,
-  output logic [OUT_W-1:0]         out
+  input  logic [ID_W+KEY_W-1:0] in_i,
+  input  logic [ID_W+KEY_W-1:0] in_j,
+  output logic [OUT_W-1:0]      out
 );
 
-  logic                     take_j;
-  logic [ID_W+METRIC_W-1:0] winner;
+  logic                  take_j;
+  logic [ID_W+KEY_W-1:0] winner;
 
-  assign take_j = in_j[METRIC_W-1:0] < in_i[METRIC_W-1:0];
+  assign take_j = in_j[KEY_W-1:0] < in_i[KEY_W-1:0];
   assign winner = take_j ? in_j : in_i;
 
   // The side bit goes on top of the identity, as u2 after the pruning sort and
