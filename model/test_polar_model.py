@@ -9,6 +9,7 @@ import traceback
 from pathlib import Path
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
@@ -250,8 +251,8 @@ def test_leaf_and_sorter_against_unit_reference():
     import leaf_sort_reference as reference
 
     rng = np.random.default_rng(22)
-    for trial in range(600):
-        list_size = pm.LIST_SIZES[trial % 2]
+    for trial in range(1000):
+        list_size = pm.LIST_SIZES[trial % len(pm.LIST_SIZES)]
         span = 2 if trial % 3 == 0 else pm.LLR_MAX
         llrs = rng.integers(-span, span + 1, (list_size, 4))
         metrics = rng.integers(0, pm.METRIC_INVALID + 1, list_size)
@@ -266,6 +267,162 @@ def test_leaf_and_sorter_against_unit_reference():
         survivors, best = reference.sorter(candidates.tolist(), first.tolist(), list_size)
         ours = pm.sorter(candidates, first, list_size)
         assert [tuple(s) for s in survivors] == list(zip(*ours[:3])) and best == ours[3]
+
+
+
+# sorter selection rule, checked without the network
+
+def unit_reference():
+    sys.path.insert(0, str(CASES_DIR))
+    import leaf_sort_reference as reference
+    return reference
+
+
+def order_pairs(metrics, first_u3):
+    """Swap the two metrics of every pair whose first candidate is the worse one."""
+    metrics = np.array(metrics)
+    for p in range(len(metrics)):
+        for q in range(8):
+            first = q + 8 * first_u3[p][q]
+            second = first ^ 8
+            if metrics[p, first] > metrics[p, second]:
+                metrics[p, [first, second]] = metrics[p, [second, first]]
+    return metrics
+
+
+def leaf_selection_inputs(rng, list_size):
+    """Candidates of a leaf with u3 information: path metrics near zero, near saturation or invalid."""
+    mask = int(rng.integers(8, 16))
+    span = int(rng.choice([2, 8, pm.LLR_MAX]))
+    llrs = rng.integers(-span, span + 1, (list_size, 4))
+    kind = rng.random(list_size)
+    metrics = np.where(kind < 0.3, rng.integers(0, 6, list_size),
+                       np.where(kind < 0.55, rng.integers(3900, pm.METRIC_SAT + 1, list_size),
+                                np.where(kind < 0.75, pm.METRIC_INVALID,
+                                         rng.integers(0, pm.METRIC_SAT + 1, list_size))))
+    metrics[int(rng.integers(list_size))] = int(rng.integers(0, 3))
+    return pm.leaf_unit(llrs, metrics, mask)
+
+
+def drawn_selection_inputs(rng, list_size):
+    """Metrics drawn from a small pool, so ties are common, with pairs put in hint order."""
+    pools = ([0, 1, 2], [4093, pm.METRIC_SAT, pm.METRIC_INVALID], [0, pm.METRIC_SAT, pm.METRIC_INVALID],
+             list(range(12)), [7])
+    pool = pools[int(rng.integers(len(pools)))]
+    first_u3 = rng.integers(0, 2, (list_size, 8))
+    return order_pairs(rng.choice(pool, (list_size, 16)), first_u3), first_u3
+
+
+def split_lists_inputs(list_size, best_paths, rng):
+    """Every one of the best candidates on best_paths, the rest well behind.
+
+    The best paths take metrics 0 to 8 without 4 on their first candidates, as
+    in the case that a fixed final select gets wrong, and the other paths take
+    10 to 17.
+    """
+    first_u3 = rng.integers(0, 2, (list_size, 8))
+    metrics = np.full((list_size, 16), pm.METRIC_INVALID)
+    for p in range(list_size):
+        values = [0, 1, 2, 3, 5, 6, 7, 8] if p in best_paths else list(range(10, 18))
+        for q, value in enumerate(rng.permutation(values)):
+            metrics[p, q + 8 * first_u3[p][q]] = value
+            metrics[p, q + 8 * (1 - first_u3[p][q])] = rng.choice([value, value + 20, pm.METRIC_INVALID])
+    return metrics, first_u3
+
+
+def directed_selection_inputs(rng, list_size):
+    """The list that the last merge takes descending (paths P/2 up) and its mirror, then each path alone."""
+    half = pm.network_width(list_size) // 2
+    groups = [range(half, list_size), range(half)] + [[p] for p in range(list_size)]
+    return [split_lists_inputs(list_size, group, rng) for group in groups]
+
+
+def test_sorter_keeps_best_candidates():
+    reference = unit_reference()
+    rng = np.random.default_rng(23)
+    for list_size in pm.LIST_SIZES:
+        inputs = [case for _ in range(10) for case in directed_selection_inputs(rng, list_size)]
+        inputs += [leaf_selection_inputs(rng, list_size) for _ in range(1500)]
+        inputs += [drawn_selection_inputs(rng, list_size) for _ in range(1500)]
+        for metrics, first_u3 in inputs:
+            metrics, first_u3 = np.asarray(metrics).tolist(), np.asarray(first_u3).tolist()
+            assert reference.pairs_follow_hints(metrics, first_u3)
+            survivor_metrics, parents, bits, best = pm.sorter(metrics, first_u3, list_size)
+            survivors = list(zip(survivor_metrics, parents, bits))
+            assert reference.selection_faults(metrics, first_u3, survivors, best, list_size) == []
+
+
+def fixed_select(metrics, list_size):
+    """Survivors of a last select that keeps wires 0 to L-1 of both lists, by metric.
+
+    Path L-1 forms the descending list and paths 0 to L-2 the ascending one,
+    as at L = 5.
+    """
+    def candidates(paths):
+        found = sorted((metrics[p][c], p, c) for p in paths for c in range(16))
+        return found[:pm.network_width(list_size)]
+
+    ascending = candidates(range(list_size - 1))
+    descending = candidates([list_size - 1])[::-1]
+    survivors = [d if d[0] < a[0] else a for a, d in zip(ascending, descending)][:list_size]
+    return survivors, min(s[0] for s in survivors)
+
+
+def test_selection_rule_rejects_wrong_results():
+    reference = unit_reference()
+    list_size = 5
+    first_u3 = [[0] * 8 for _ in range(list_size)]
+    metrics = [[10 + q for q in range(8)] + [pm.METRIC_INVALID] * 8 for _ in range(4)]
+    metrics.append([0, 1, 2, 3, 5, 6, 7, 8] + [pm.METRIC_INVALID] * 8)
+
+    survivor_metrics, parents, bits, best = pm.sorter(metrics, first_u3, list_size)
+    survivors = list(zip(survivor_metrics, parents, bits))
+    assert reference.selection_faults(metrics, first_u3, survivors, best, list_size) == []
+    assert sorted(survivor_metrics) == [0, 1, 2, 3, 5]
+
+    wrong, wrong_best = fixed_select(metrics, list_size)
+    assert sorted(s[0] for s in wrong) == [3, 5, 6, 7, 8]
+    faults = reference.selection_faults(metrics, first_u3, wrong, wrong_best, list_size)
+    assert any("smallest candidates" in fault for fault in faults)
+
+    # one fault of each kind in an otherwise correct result
+    broken = {
+        "parent": survivors[:4] + [(pm.PAD_KEY, list_size, 0)],
+        "metric": survivors[:4] + [(survivors[4][0] + 1,) + survivors[4][1:]],
+        "twice": survivors[:4] + [survivors[0]],
+        "count": survivors[:4],
+    }
+    for name, result in broken.items():
+        assert reference.selection_faults(metrics, first_u3, result, best, list_size), name
+    assert reference.selection_faults(metrics, first_u3, survivors, best + 1, list_size)
+
+
+def test_five_g_leaves_keep_u3_information():
+    # The selection rule holds only where u3 carries information in every leaf
+    # that has any, which the 5G NR sequence gives at every N and K we accept.
+    try:
+        from py3gpp.helper import generate_5g_ranking
+    except ImportError:
+        raise AssertionError("py3gpp is not installed; the 5G NR sequence cannot be checked")
+    leaves = 0
+    for n in (128, 256, 512):
+        for k in range(pm.A_MIN + pm.CRC_W, min(n, pm.K_MAX) + 1):
+            _, positions = generate_5g_ranking(k, n)
+            pattern = np.zeros(n, dtype=int)
+            pattern[positions] = 1
+            masks = pattern.reshape(-1, 4) @ np.array([1, 2, 4, 8])
+            assert not np.any((masks > 0) & (masks < 8)), (n, k)
+            leaves += len(masks)
+    assert leaves == 27744
+
+
+@pytest.mark.xfail(strict=True, reason="a leaf with u3 frozen and u0 or u1 information can order a pair "
+                   "against its hint, and the sorter then loses one of the best L")
+def test_sorter_with_u3_frozen():
+    llrs = [[6, 9, 3, -8]] + [[0] * 4] * 3
+    metrics, first_u3 = pm.leaf_unit(llrs, [0] + [pm.METRIC_INVALID] * 3, 0x3)
+    survivor_metrics, _, _, _ = pm.sorter(metrics, first_u3, 4)
+    assert sorted(survivor_metrics) == sorted(metrics.flatten().tolist())[:4]
 
 
 # decoder
@@ -308,7 +465,7 @@ def test_noisy_decode_bookkeeping():
             for word, step in zip(result.tb_words, info):
                 assert word >> (4 * list_size + width * list_size + 4) == 0
                 assert word >> (4 * list_size + width * list_size) == step.info_mask
-                assert [(word >> (4 * list_size + width * i)) & (list_size - 1) for i in range(list_size)] == \
+                assert [(word >> (4 * list_size + width * i)) & ((1 << width) - 1) for i in range(list_size)] == \
                     step.parents
 
 
