@@ -126,6 +126,15 @@ proc edge {inst side} {
   expr {[$box $side] / double($::dbu)}
 }
 
+# A path's three macros stacked from y; returns the top one
+proc put_column {insts x y orientation} {
+  foreach inst $insts {
+    put_macro $inst $x $y $orientation
+    set y [expr {[edge $inst yMax] + $::macro_stack_gap}]
+  }
+  return $inst
+}
+
 # Outline for a die height; returns the L-core area in um2
 proc make_outline {die_height} {
   global width height notch_x notch_y core_margin
@@ -159,34 +168,36 @@ proc place_macros {} {
   }
   lassign [macro_size [lindex [dict get $macros traceback] 0]] tb_width
 
-  # Path slices in the lower arm: one zone of equal width for each pair of
-  # paths, west of the traceback, with the two columns back to back in its
-  # middle. The west column (R0) faces its path's logic on the west, the east
-  # one (MY) on the east, and the middle of the zones is the sorter.
+  # Path slices in the lower arm, west of the traceback. Every column gets a
+  # zone of the same width. A pair of columns stands back to back where its
+  # two zones meet: the west one (R0) faces its path's logic on the west, the
+  # east one (MY) on the east. With an odd count the last column stands alone
+  # at the west end, its pin edge (MY) facing east towards the sorter, which
+  # the placer puts in the middle of the zones.
   set first [lindex [dict get $columns [lindex [dict keys $columns] 0]] 0]
   lassign [macro_size $first] column_width macro_height
   set column_height [expr {3 * $macro_height}]
   set paths [lsort -integer [dict keys $columns]]
-  set pairs [expr {[llength $paths] / 2}]
+  set column_count [llength $paths]
   set west $m
   set east [expr {$width - $m - $tb_width - $halo}]
-  set zone [expr {($east - $west) / double($pairs)}]
+  set zone [expr {($east - $west) / double($column_count)}]
   set arm_top [expr {$notch_y - $m}]
   set y0 [expr {($m + $arm_top - $column_height) / 2}]
-  for {set pair 0} {$pair < $pairs} {incr pair} {
-    set middle [expr {$west + ($pair + 0.5) * $zone}]
-    set x [expr {$middle - $column_width}]
+
+  set start $west
+  if {$column_count % 2 == 1} {
+    put_column [dict get $columns [lindex $paths end]] $west $y0 MY
+    set paths [lrange $paths 0 end-1]
+    set start [expr {$west + $zone}]
+  }
+  for {set pair 0} {2 * $pair < [llength $paths]} {incr pair} {
+    set x [expr {$start + (2 * $pair + 1) * $zone - $column_width}]
     foreach path [lrange $paths [expr {2 * $pair}] [expr {2 * $pair + 1}]] orientation {R0 MY} {
-      set y $y0
-      foreach inst [dict get $columns $path] {
-        put_macro $inst $x $y $orientation
-        set y [expr {[edge $inst yMax] + $::macro_stack_gap}]
-      }
-      set x [edge $inst xMax]
+      set last [put_column [dict get $columns $path] $x $y0 $orientation]
+      set x [edge $last xMax]
     }
   }
-  set centre [expr {($west + $east) / 2}]
-  set ::reserve_zone [list [expr {$centre - $zone / 4}] $m [expr {$centre + $zone / 4}] $arm_top]
 
   # LLR buffer at the lower end of the notch edge. From the east: a channel
   # for the input registers, then pairs back to back with channels between,
@@ -279,11 +290,6 @@ set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat {*}[dict values $macros]] {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
-
-# Room for the final revision's extra cells: the middle of the lower arm,
-# between the two middle column pairs, where the sorter and the partial-sum
-# crossbar meet
-create_blockage -region $reserve_zone -max_density [expr {round(100 * $reserve_density)}]
 
 # Pins, spread evenly along a stretch of one edge and put on the tracks of
 # their layer. Each pin stands just inside the die: side is the direction in

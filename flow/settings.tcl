@@ -47,7 +47,7 @@ set synth_dont_use [concat $dont_use SDF*]
 # repair's cells, so the floorplan check allows 3 points either way. The
 # outline was frozen at RTL freeze from the base netlist at 53%, and the die
 # height below fixes it; without it the floorplan sizes the outline afresh.
-set frozen_die_height 136.62
+set frozen_die_height 154.44
 set target_utilization 0.53
 set utilization_tolerance 0.03
 set box_aspect 1.5

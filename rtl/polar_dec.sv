@@ -7,7 +7,7 @@
 module polar_dec
   import polar_pkg::*;
 #(
-  parameter int  LIST_SIZE = 4,
+  parameter int  LIST_SIZE = 5,
   localparam int L         = LIST_SIZE,
   localparam int TB_W      = 7 * L + 4
 ) (

@@ -17,6 +17,7 @@ r04-sram-clock      routing          +15.4 ps flow   0      +7.7 ps flow  --    
 r05-full-signoff    whole sign-off   +23.0 ps        0      +7.2 ps       5         0    9,027 um2
 r06-power-grid      routing          +16.4 ps flow   0      +8.1 ps flow  10        0    --
 r07-signoff-pass    whole sign-off   +24.3 ps        0      +7.8 ps       10        0    9,034 um2
+r08-l5-l6-trial     placement        +38.8 ps flow   0      --            --        --   11,942 um2
 ==================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
