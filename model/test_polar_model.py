@@ -269,7 +269,6 @@ def test_leaf_and_sorter_against_unit_reference():
         assert [tuple(s) for s in survivors] == list(zip(*ours[:3])) and best == ours[3]
 
 
-
 # sorter selection rule, checked without the network
 
 def unit_reference():

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Write the sorter unit vectors into l4/ and l8/ beside this file.
+"""Write the sorter unit vectors into l4/ to l8/ beside this file.
 
 stimulus.hex holds {in_first_u3, in_metric} and expected.hex holds
 {out_best, out_bits, out_parent, out_metric}, one vector a line, and
 count.hex holds the number of vectors. The expected outputs come from the
-reference model and are checked against the unit reference on every vector.
+reference model. Every vector is also run through the unit reference, which
+must give the same survivors, and through the selection rule, which needs no
+network. With --negative the selection rule is applied to a fixed final
+select on the case that it gets wrong, and the run fails unless it is caught.
 """
 
 import os
@@ -19,8 +22,9 @@ sys.path.insert(0, os.path.dirname(HERE))
 import leaf_sort_reference as reference  # noqa: E402
 import polar_model as model  # noqa: E402
 
-VECTORS = 1000
+VECTORS = 2000
 SEED = 0x5047
+DIRECTED_DRAWS = 8
 
 
 def random_llr(rng):
@@ -42,9 +46,8 @@ def random_path_metric(rng):
     return rng.randint(0, model.METRIC_SAT)
 
 
-def leaf_candidates(rng, list_size):
+def leaf_candidates(rng, list_size, info_mask):
     """Candidates of a real leaf step: one information mask shared by all paths."""
-    info_mask = rng.randint(1, 15)
     path_metrics = [0] + [random_path_metric(rng) for _ in range(list_size - 1)]
     rng.shuffle(path_metrics)
     llrs = [[random_llr(rng) for _ in range(4)] for _ in range(list_size)]
@@ -58,35 +61,87 @@ def drawn_candidates(rng, list_size, draw):
     return metrics, first_u3
 
 
-def ordered_pairs(rng, list_size):
-    """Random metrics in which every first candidate is no worse than its partner."""
-    metrics, first_u3 = drawn_candidates(rng, list_size, lambda: rng.randint(0, 40))
-    for path in range(list_size):
+def ordered(metrics, first_u3):
+    """Put the smaller metric of every pair on its first candidate."""
+    for path_metrics, hints in zip(metrics, first_u3):
         for q in range(8):
-            first = q + 8 * first_u3[path][q]
+            first = q + 8 * hints[q]
             second = first ^ 8
-            low, high = sorted((metrics[path][first], metrics[path][second]))
-            metrics[path][first] = low
-            metrics[path][second] = high
+            if path_metrics[first] > path_metrics[second]:
+                path_metrics[first], path_metrics[second] = path_metrics[second], path_metrics[first]
     return metrics, first_u3
 
 
+def split_lists(rng, list_size, best_paths, exact):
+    """Every one of the best candidates on best_paths, the other paths behind.
+
+    The best paths hold 0, 1, 2, 3, 5, 6, 7 and 8 on their first candidates
+    and the others 10 to 17. With exact set, candidate q takes the q-th value,
+    u3 is decided 0 everywhere and the second candidates are invalid, which at
+    L = 5 is the case that a fixed final select gets wrong.
+    """
+    metrics = []
+    first_u3 = []
+    for path in range(list_size):
+        values = [0, 1, 2, 3, 5, 6, 7, 8] if path in best_paths else list(range(10, 18))
+        hints = [0] * 8 if exact else [rng.randint(0, 1) for _ in range(8)]
+        if not exact:
+            rng.shuffle(values)
+        path_metrics = [model.METRIC_INVALID] * 16
+        for q in range(8):
+            first = q + 8 * hints[q]
+            path_metrics[first] = values[q]
+            if not exact:
+                path_metrics[first ^ 8] = rng.choice([values[q], values[q] + 20, model.METRIC_SAT,
+                                                      model.METRIC_INVALID])
+        metrics.append(path_metrics)
+        first_u3.append(hints)
+    return metrics, first_u3
+
+
+def directed(rng, list_size):
+    """Split-list cases: the paths of the last descending merge, their mirror, then each path alone.
+
+    The last merge takes paths P/2 and up as its descending list. Below P these
+    are the paths that the earlier levels paired with pads.
+    """
+    half = model.network_width(list_size) // 2
+    groups = [range(half, list_size), range(half)] + [[path] for path in range(list_size)]
+    cases = [split_lists(rng, list_size, group, True) for group in groups]
+    for _ in range(DIRECTED_DRAWS):
+        cases += [split_lists(rng, list_size, group, False) for group in groups]
+    return cases
+
+
 def candidates(rng, list_size, index):
-    kind = index % 8
-    if index < 4:
-        value = [0, model.METRIC_SAT, model.METRIC_INVALID, 17][index]
-        return drawn_candidates(rng, list_size, lambda: value)
+    kind = index % 10
     if kind in (0, 1, 2):
-        return leaf_candidates(rng, list_size)
+        return leaf_candidates(rng, list_size, rng.randint(8, 15))
     if kind == 3:
-        return drawn_candidates(rng, list_size, lambda: rng.randint(0, 5))
+        # u3 frozen: pairs can go against their hints, so only the identities are checked
+        return leaf_candidates(rng, list_size, rng.randint(1, 7))
     if kind == 4:
-        return drawn_candidates(rng, list_size, lambda: rng.choice([4094, 4095, rng.randint(4090, 4095)]))
+        return ordered(*drawn_candidates(rng, list_size, lambda: rng.randint(0, 5)))
     if kind == 5:
-        return drawn_candidates(rng, list_size, lambda: rng.choice([0, 1, 4094, 4095]))
+        return ordered(*drawn_candidates(rng, list_size, lambda: rng.randint(4090, 4095)))
     if kind == 6:
-        return ordered_pairs(rng, list_size)
-    return drawn_candidates(rng, list_size, lambda: rng.randint(0, 4095))
+        return ordered(*drawn_candidates(rng, list_size, lambda: rng.choice([0, 1, 4094, 4095])))
+    if kind == 7:
+        return ordered(*drawn_candidates(rng, list_size, lambda: rng.randint(0, 40)))
+    if kind == 8:
+        return ordered(*drawn_candidates(rng, list_size, lambda: rng.randint(0, 4095)))
+    # hints drawn without regard to the metrics, for the bit-exact compare alone
+    return drawn_candidates(rng, list_size, lambda: rng.choice([rng.randint(0, 5), rng.randint(0, 4095)]))
+
+
+def vectors(list_size):
+    rng = random.Random(SEED + list_size)
+    cases = [drawn_candidates(rng, list_size, lambda value=value: value)
+             for value in (0, 17, model.METRIC_SAT, model.METRIC_INVALID)]
+    cases += directed(rng, list_size)
+    while len(cases) < VECTORS:
+        cases.append(candidates(rng, list_size, len(cases)))
+    return cases
 
 
 def pack(fields):
@@ -101,29 +156,27 @@ def pack(fields):
 
 
 def check(metrics, first_u3, survivors, best, list_size):
-    assert best == min(survivors[0])
-    ordered = all(
-        metrics[p][q + 8 * first_u3[p][q]] <= metrics[p][(q + 8 * first_u3[p][q]) ^ 8]
-        for p in range(list_size) for q in range(8))
-    if ordered:
-        everything = sorted(m for path in metrics for m in path)
-        assert sorted(survivors[0]) == everything[:list_size]
+    """Fail on a survivor set that breaks the selection rule or differs from the unit reference."""
+    faults = reference.selection_faults(metrics, first_u3, survivors, best, list_size)
+    if faults:
+        raise AssertionError("LIST_SIZE %d: %s" % (list_size, "; ".join(faults)))
     unit_survivors, unit_best = reference.sorter(metrics, first_u3, list_size)
-    assert [tuple(s) for s in unit_survivors] == list(zip(*survivors)) and unit_best == best
+    if [tuple(s) for s in unit_survivors] != survivors or unit_best != best:
+        raise AssertionError("LIST_SIZE %d: model and unit reference differ" % list_size)
 
 
 def write(list_size, folder):
-    rng = random.Random(SEED + list_size)
-    parent_width = list_size.bit_length() - 1
+    parent_width = (list_size - 1).bit_length()
     stimulus = []
     expected = []
-    for index in range(VECTORS):
-        metrics, first_u3 = candidates(rng, list_size, index)
+    ruled = 0
+    for metrics, first_u3 in vectors(list_size):
         survivor_metrics, parents, bits, best = model.sorter(metrics, first_u3, list_size)
-        check(metrics, first_u3, (survivor_metrics, parents, bits), best, list_size)
+        check(metrics, first_u3, list(zip(survivor_metrics, parents, bits)), best, list_size)
+        ruled += reference.pairs_follow_hints(metrics, first_u3)
 
         fields = [(m, 12) for path_metrics in metrics for m in path_metrics]
-        fields += [(bit, 1) for first in first_u3 for bit in first]
+        fields += [(bit, 1) for hints in first_u3 for bit in hints]
         stimulus.append(pack(fields) + "\n")
 
         fields = [(m, 12) for m in survivor_metrics]
@@ -131,19 +184,44 @@ def write(list_size, folder):
         fields += [(b, 4) for b in bits]
         fields.append((best, 12))
         expected.append(pack(fields) + "\n")
+
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stimulus.hex"), "w") as out:
         out.writelines(stimulus)
     with open(os.path.join(folder, "expected.hex"), "w") as out:
         out.writelines(expected)
     with open(os.path.join(folder, "count.hex"), "w") as out:
-        out.write("%08x\n" % VECTORS)
+        out.write("%08x\n" % len(stimulus))
+    print("LIST_SIZE %d: %d vectors, %d of them against the best L" % (list_size, len(stimulus), ruled))
+
+
+def negative():
+    """Apply the check to a fixed final select at L = 5, which must be caught."""
+    list_size = 5
+    metrics, first_u3 = split_lists(None, list_size, [4], True)
+
+    # Paths 0 to 3 form the ascending list and path 4 the descending one.
+    ranked = sorted((metrics[p][c], p, c) for p in range(4) for c in range(16))
+    ascending = ranked[:8]
+    descending = sorted((metrics[4][c], 4, c) for c in range(16))[:8][::-1]
+    survivors = [d if d[0] < a[0] else a for a, d in zip(ascending[:list_size], descending[:list_size])]
+    best = min(s[0] for s in survivors)
+    try:
+        check(metrics, first_u3, survivors, best, list_size)
+    except AssertionError as fault:
+        print("fixed select caught: %s" % fault)
+        return 0
+    print("fixed select with metrics %s passed the check" % [s[0] for s in survivors])
+    return 1
 
 
 def main():
+    if sys.argv[1:] == ["--negative"]:
+        return negative()
     for list_size in model.LIST_SIZES:
         write(list_size, os.path.join(HERE, "l%d" % list_size))
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
