@@ -173,6 +173,16 @@ def main(argv):
                  f"{100 * utilization:.2f}% of the L-core ({core_area:.1f} um2, {len(design['die'])} die vertices), "
                  f"target {100 * target:.0f}% +- {100 * tolerance:.0f}")
 
+    # Frozen outline: die width and height, then the notch corner
+    xs = sorted({x for x, _ in design["die"]})
+    ys = sorted({y for _, y in design["die"]})
+    inner = [(x, y) for x, y in design["die"] if xs[0] < x < xs[-1] and ys[0] < y < ys[-1]]
+    frozen = [round(float(v) * dbu) for v in tcl_list(settings, "frozen_outline")]
+    found = [xs[-1] - xs[0], ys[-1] - ys[0], *(inner[0] if inner else (None, None))]
+    check.result("outline", len(frozen) == 4 and found == frozen,
+                 f"die {found[0] / dbu} x {found[1] / dbu} um, notch at {inner[0] if inner else 'none'} dbu, "
+                 f"frozen {[v / dbu for v in frozen] or 'not set'}")
+
     # Macros: orientation and keep-outs
     halo = round(float(settings["macro_halo"]) * dbu)
     macros = {n: c for n, c in comps.items() if masters[c["master"]]["class"] == "BLOCK"}

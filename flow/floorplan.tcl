@@ -267,8 +267,12 @@ foreach pass {first final} {
       $inst setPlacementStatus NONE
     }
   }
-  if {$frozen_die_height ne ""} {
-    set core_area [make_outline $frozen_die_height]
+  if {$frozen_outline ne ""} {
+    set core_area [make_outline [lindex $frozen_outline 1]]
+    set built [lmap value [list $width $height $notch_x $notch_y] { format %.3f $value }]
+    if {$built ne [lmap value $frozen_outline { format %.3f $value }]} {
+      error "floorplan: outline $built differs from the frozen $frozen_outline"
+    }
   } else {
     set needed [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
     set core_area [make_outline [height_for $needed]]

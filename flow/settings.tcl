@@ -45,9 +45,11 @@ set synth_dont_use [concat $dont_use SDF*]
 
 # Floorplan. The placed design may stand above the scan netlist's 53% by the
 # repair's cells, so the floorplan check allows 3 points either way. The
-# outline was frozen at RTL freeze from the base netlist at 53%, and the die
-# height below fixes it; without it the floorplan sizes the outline afresh.
-set frozen_die_height 154.44
+# outline was frozen at RTL freeze from the base netlist at 53%: die width
+# and height, then the notch corner, in um. The floorplan builds it from the
+# height and stops if the rest differs; with an empty list it sizes the
+# outline afresh.
+set frozen_outline {231.768 154.440 127.440 92.880}
 set target_utilization 0.53
 set utilization_tolerance 0.03
 set box_aspect 1.5
