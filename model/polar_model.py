@@ -331,8 +331,9 @@ class Descriptor:
                    rnti=(word >> 14) & 0xFFFF, tag=(word >> 30) & 0xFF, reserved=word >> 38)
 
 
-def status_word(tag, crc_pass, error, metric):
-    return (tag & 0xFF) | int(crc_pass) << 8 | int(error) << 9 | (metric & 0xFFFF) << 16
+def status_word(tag, crc_pass, error, metric, early_stop=False):
+    return ((tag & 0xFF) | int(crc_pass) << 8 | int(error) << 9 | int(early_stop) << 10
+            | (metric & 0xFFFF) << 16)
 
 
 def payload_words(payload):
@@ -372,6 +373,7 @@ class LeafStep:
     metrics: list
     parents: list
     bits: list
+    failed: list = field(default_factory=list)
 
 
 @dataclass
@@ -388,10 +390,86 @@ class DecodeResult:
     offset: int = 0
     tb_words: list = field(default_factory=list)
     steps: list = field(default_factory=list)
+    early_stop: bool = False
+    stop_leaf: int = None
+
+
+# distributed CRC pruning
+
+def _power_rows(count):
+    rows = []
+    value = 1
+    for _ in range(count):
+        rows.append(value)
+        value <<= 1
+        if value >> CRC_W:
+            value ^= CRC_POLY
+    return rows
+
+
+# x^e mod g(x) for e = 0 to K_MAX - 1
+POWER_ROWS = _power_rows(K_MAX)
+
+
+def crc_row(index, a_len):
+    """Parity row of payload bit a_i: x^(24 + A-1-i) mod g(x), bit 23 - k for p[k]."""
+    return POWER_ROWS[CRC_W + a_len - 1 - index]
+
+
+def crc_target(a_len, rnti):
+    """What the 24 leading ones contribute, x^K (x^23 + ... + 1) mod g(x), with the RNTI on its low 16 bits."""
+    return crc24c([1] * CRC_W + [0] * a_len) ^ (rnti & 0xFFFF)
+
+
+class _EarlyStop(Exception):
+    pass
+
+
+class _CrcPruning:
+    """Per-path CRC parity and fail flags, updated in decoding order."""
+
+    def __init__(self, a_len, rnti, list_size):
+        self.a_len = a_len
+        self.order = interleaver(a_len + CRC_W)
+        self.target = crc_target(a_len, rnti)
+        self.position = 0
+        self.parity = [0] * list_size
+        self.failed = [False] * list_size
+
+    def take_slots(self, mask):
+        """c indices of the leaf's information bits, as (j, index) for u_j."""
+        slots = []
+        for j in range(4):
+            if (mask >> j) & 1:
+                slots.append((j, self.order[self.position]))
+                self.position += 1
+        return slots
+
+    def survivors(self, parents, bits, slots):
+        parity = []
+        failed = []
+        for parent, candidate in zip(parents, bits):
+            value = self.parity[parent]
+            for j, index in slots:
+                if index < self.a_len and (candidate >> j) & 1:
+                    value ^= crc_row(index, self.a_len)
+            # The interleaver puts every payload bit that feeds p[k] ahead of
+            # c[A+k], so the parity after the whole leaf is the one to check.
+            fail = self.failed[parent]
+            for j, index in slots:
+                if index >= self.a_len:
+                    k = index - self.a_len
+                    expected = ((value ^ self.target) >> (CRC_W - 1 - k)) & 1
+                    fail = fail or ((candidate >> j) & 1) != expected
+            parity.append(value)
+            failed.append(fail)
+        self.parity = parity
+        self.failed = failed
 
 
 class _ListDecoder:
-    def __init__(self, llrs, pattern, list_size):
+    def __init__(self, llrs, pattern, list_size, pruning=None):
+        self.pruning = pruning
         self.size = list_size
         self.pattern = pattern
         self.stage_count = len(llrs).bit_length() - 1
@@ -401,9 +479,13 @@ class _ListDecoder:
         self.metrics[0] = 0
         self.offset = 0
         self.steps = []
+        self.stop_leaf = None
 
     def run(self):
-        self._node(self.stage_count, 0)
+        try:
+            self._node(self.stage_count, 0)
+        except _EarlyStop:
+            pass
         return self
 
     def _node(self, stage, base):
@@ -429,6 +511,9 @@ class _ListDecoder:
             parents = list(range(self.size))
             bits = [0] * self.size
         else:
+            if self.pruning:
+                flagged = np.array(self.pruning.failed)
+                candidates = np.where(flagged[:, None], METRIC_INVALID, candidates)
             metrics, parents, bits, _ = sorter(candidates, first_u3, self.size)
             metrics = np.array(metrics, dtype=np.int32)
             for table in (self.alpha, self.left_beta):
@@ -441,7 +526,16 @@ class _ListDecoder:
         self.metrics = np.where(valid, metrics - minimum, METRIC_INVALID).astype(np.int32)
         self.offset = min(OFFSET_MAX, self.offset + minimum)
 
-        self.steps.append(LeafStep(base // 4, mask, minimum, self.metrics.tolist(), list(parents), list(bits)))
+        step = LeafStep(base // 4, mask, minimum, self.metrics.tolist(), list(parents), list(bits))
+        self.steps.append(step)
+
+        # CRC check of the survivors
+        if self.pruning and mask:
+            self.pruning.survivors(parents, bits, self.pruning.take_slots(mask))
+            step.failed = list(self.pruning.failed)
+            if all(f or m == METRIC_INVALID for f, m in zip(self.pruning.failed, step.metrics)):
+                self.stop_leaf = step.leaf
+                raise _EarlyStop
         return np.array([leaf_partial_sums(c) for c in bits], dtype=np.int32)
 
 
@@ -455,12 +549,13 @@ def _trace_path(steps, slot):
     return reversed_bits[::-1]
 
 
-def decode(desc, llrs, patterns, list_size=8):
+def decode(desc, llrs, patterns, list_size=8, crc_pruning=False):
     """Decode one codeword.
 
     desc is a Descriptor or a 64-bit word, llrs holds the N channel LLRs
     (-32 to 31) and patterns the 16 pattern slots, None for a slot that is not
-    loaded at decode start.
+    loaded at decode start. crc_pruning is CONTROL bit 0 of the final
+    revision as it was sampled with the descriptor.
     """
     if not isinstance(desc, Descriptor):
         desc = Descriptor.unpack(int(desc))
@@ -472,8 +567,23 @@ def decode(desc, llrs, patterns, list_size=8):
     if len(llrs) != n or llrs.min() < CHANNEL_MIN or llrs.max() > CHANNEL_MAX:
         raise ValueError(f"need {n} channel LLRs in {CHANNEL_MIN}..{CHANNEL_MAX}")
     pattern = pattern_array(patterns[desc.pattern])[:n]
-    decoder = _ListDecoder(llrs, pattern, list_size).run()
+    pruning = _CrcPruning(desc.a_len, desc.rnti, list_size) if crc_pruning else None
+    decoder = _ListDecoder(llrs, pattern, list_size, pruning).run()
     info_steps = [s for s in decoder.steps if s.info_mask]
+
+    # every path failed a CRC bit: status only, metric 0
+    if decoder.stop_leaf is not None:
+        return DecodeResult(
+            status=status_word(desc.tag, False, False, 0, early_stop=True),
+            words=[],
+            path_metrics=decoder.metrics.tolist(),
+            path_pass=[False] * list_size,
+            offset=decoder.offset,
+            tb_words=[traceback_word(s.bits, s.parents, s.info_mask, list_size) for s in info_steps],
+            steps=decoder.steps,
+            early_stop=True,
+            stop_leaf=decoder.stop_leaf,
+        )
 
     # traceback and CRC of every path
     payloads = []
