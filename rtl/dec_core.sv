@@ -167,6 +167,12 @@ module dec_core
   logic [4*L-1:0]        sort_bits;
   logic [METRIC_W-1:0]   sort_best;
 
+  // The crossbar, the partial sums and the traceback word take the parents.
+  // Codes L to 7 are unused at L = 5 to 7, and both copies read zero for them.
+  for (genvar p = 0; p < L; p++) begin : g_parent_check
+    assert property (@(posedge clk) disable iff (!rst_n) sort_valid |-> 32'(sort_parent[PW*p +: PW]) < L);
+  end
+
   llr_xbar #(
     .LIST_SIZE (LIST_SIZE)
   ) u_llr_xbar (

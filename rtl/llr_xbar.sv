@@ -3,7 +3,8 @@
 // its parent's row of pointers, and an operation that writes a stage points
 // every path at its own memory for that stage. The select of each path is
 // worked out in the read cycle and registered, so the crossbar stage waits
-// only for the memory data.
+// only for the memory data. At L = 5 to 7 the path codes L to 7 are unused,
+// and such a code selects nothing and reads zero.
 module llr_xbar
   import polar_pkg::*;
 #(
@@ -32,6 +33,17 @@ module llr_xbar
   output logic [L*WORD_W-1:0] path_data
 );
 
+  // Parent rows
+  logic [L-1:0][L-1:0] parent_select;
+
+  always_comb begin
+    for (int i = 0; i < L; i++) begin
+      for (int j = 0; j < L; j++) begin
+        parent_select[i][j] = parent[PW*i +: PW] == PW'(j);
+      end
+    end
+  end
+
   // Pointer table
   logic [L-1:0][STAGES-1:0][PW-1:0] pointer;
   logic [L-1:0][STAGES-1:0][PW-1:0] pointer_next;
@@ -40,7 +52,10 @@ module llr_xbar
     pointer_next = pointer;
     if (copy) begin
       for (int i = 0; i < L; i++) begin
-        pointer_next[i] = pointer[parent[PW*i +: PW]];
+        pointer_next[i] = '0;
+        for (int j = 0; j < L; j++) begin
+          pointer_next[i] |= parent_select[i][j] ? pointer[j] : '0;
+        end
       end
     end
     if (op_valid && op_write && op_write_first) begin
@@ -86,6 +101,10 @@ module llr_xbar
         end
       end
     end
+  end
+
+  for (genvar i = 0; i < L; i++) begin : g_pointer_check
+    assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> 32'(read_pointer[i]) < L);
   end
 
   // Crossbar

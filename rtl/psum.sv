@@ -83,6 +83,7 @@ module psum
                           leaf_bits[1] ^ leaf_bits[3],
                           ^leaf_bits};
 
+    // A parent code at or above L selects no path and reads zero
     for (genvar j = 0; j < L; j++) begin : g_select
       assign select[j] = source_path == PW'(j);
     end

@@ -139,7 +139,11 @@ module traceback
   logic [7:0]          read_left;
   logic                fetch_valid;
   logic                fetch_last;
+  logic [3:0]          slot_bits [L];
+  logic [PW-1:0]       slot_parent [L];
   logic [PW-1:0]       lane_slot [L];
+  logic [3:0]          lane_bits [L];
+  logic [PW-1:0]       lane_parent [L];
   logic                extract_valid;
   logic                extract_last;
   logic [3:0]          extract_mask;
@@ -193,6 +197,8 @@ module traceback
 
   // winner
   logic [PW-1:0]       scan_index;
+  logic                scan_pass;
+  logic [11:0]         scan_metric;
   logic [12:0]         scan_key;
   logic [12:0]         best_key;
   logic [PW-1:0]       winner;
@@ -367,6 +373,24 @@ module traceback
   end
 
   // extract and follow parents
+  // Each lane takes the fields of its slot through an AND-OR select, so a
+  // slot code at or above L reads zero bits and parent 0.
+  for (genvar slot = 0; slot < L; slot++) begin : g_slot
+    assign slot_bits[slot] = read_word[4 * slot +: 4];
+    assign slot_parent[slot] = read_word[PARENT_LSB + PW * slot +: PW];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < L; lane++) begin
+      lane_bits[lane] = 4'd0;
+      lane_parent[lane] = '0;
+      for (int slot = 0; slot < L; slot++) begin
+        lane_bits[lane] |= lane_slot[lane] == PW'(slot) ? slot_bits[slot] : 4'd0;
+        lane_parent[lane] |= lane_slot[lane] == PW'(slot) ? slot_parent[slot] : '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extract_valid <= 1'b0;
@@ -387,8 +411,8 @@ module traceback
       end
     end else if (advance && fetch_valid) begin
       for (int lane = 0; lane < L; lane++) begin
-        extract_bits[lane] <= read_word[4 * lane_slot[lane] +: 4];
-        lane_slot[lane] <= read_word[PARENT_LSB + PW * lane_slot[lane] +: PW];
+        extract_bits[lane] <= lane_bits[lane];
+        lane_slot[lane] <= lane_parent[lane];
       end
       extract_mask <= read_word[MASK_LSB +: 4];
       extract_last <= fetch_last;
@@ -607,7 +631,18 @@ module traceback
   end
 
   // winner scan
-  assign scan_key = {!crc_ok[scan_index], metrics[12 * scan_index +: 12]};
+  // Once the scan is over, scan_index may hold an unused code, which reads a
+  // failed CRC and metric 0.
+  always_comb begin
+    scan_pass = 1'b0;
+    scan_metric = 12'd0;
+    for (int slot = 0; slot < L; slot++) begin
+      scan_pass |= scan_index == PW'(slot) && crc_ok[slot];
+      scan_metric |= scan_index == PW'(slot) ? metrics[12 * slot +: 12] : 12'd0;
+    end
+  end
+
+  assign scan_key = {!scan_pass, scan_metric};
 
   always_ff @(posedge clk) begin
     if (state == CHECK) begin
@@ -660,5 +695,10 @@ module traceback
   assert property (@(posedge clk) disable iff (!rst_n) tb_wr_en |-> !half_full[write_half]);
   assert property (@(posedge clk) disable iff (!rst_n) state == CHECK |-> target_steps == 5'd0 && queue_count == 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n) extract_valid && !advance |-> walk_more || table_valid || walk_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) state == SCAN |-> 32'(scan_index) < L);
+
+  for (genvar lane = 0; lane < L; lane++) begin : g_slot_check
+    assert property (@(posedge clk) disable iff (!rst_n) advance && fetch_valid |-> 32'(lane_slot[lane]) < L && 32'(lane_parent[lane]) < L);
+  end
 
 endmodule
