@@ -123,6 +123,8 @@ module out_fmt
   assign push = state == WORDS && !skid_valid;
 
   // payload port and skid register
+  // out_last loads only with a word, because word_last is unknown until the
+  // first job. It is therefore 0 whenever out_valid is 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -131,7 +133,7 @@ module out_fmt
     end else begin
       if (!out_valid || out_ready) begin
         out_valid <= skid_valid || push;
-        out_last <= skid_valid ? skid_last : word_last;
+        out_last <= skid_valid ? skid_last : push && word_last;
       end
       if (push && out_valid && !out_ready) begin
         skid_valid <= 1'b1;
