@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the dec_core unit cases: inputs, and the expected outputs at both list sizes."""
+"""Write the dec_core unit cases: inputs, and the expected outputs at every list size."""
 
 import argparse
 import sys

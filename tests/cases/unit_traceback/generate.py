@@ -8,6 +8,7 @@ come from random decisions in which chosen paths carry a valid CRC; some are
 real decodes of the reference model, and some are descriptor errors.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -163,6 +164,10 @@ def write(path, codewords, list_size):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=OUT_DIR, help="directory for the vector files")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
     for list_size in model.LIST_SIZES:
         rng = random.Random(SEED + list_size)
         np_rng = np.random.default_rng(SEED + list_size)
@@ -187,10 +192,10 @@ def main():
         result = model.decode(desc, llrs, patterns, list_size)
         codewords.append((desc, False, result.tb_words, result.path_metrics, result.offset, result.status, result.words))
 
-        path = os.path.join(OUT_DIR, f"vectors_L{list_size}.txt")
+        path = os.path.join(args.out, f"vectors_L{list_size}.txt")
         write(path, codewords, list_size)
         passed = sum(1 for c in codewords if (c[5] >> 8) & 1)
-        print(f"{os.path.relpath(path, ROOT)}: {len(codewords)} codewords, {passed} with CRC pass")
+        print(f"{path}: {len(codewords)} codewords, {passed} with CRC pass")
 
 
 if __name__ == "__main__":

@@ -371,6 +371,23 @@ module tb_dec_core;
     end
   end
 
+  // Negative run: +unused_parent gives survivor 0 of the first information
+  // leaf the parent code L, which the parent check must catch.
+  initial begin
+    logic [PW*L-1:0] parents;
+    if ($test$plusargs("unused_parent")) begin
+      if (L == 1 << PW) begin
+        $fatal(1, "LIST_SIZE %0d has no unused path code", L);
+      end
+      @(negedge clk iff (rst_n && dut.sort_valid));
+      parents = dut.sort_parent;
+      parents[PW-1:0] = PW'(L);
+      force dut.sort_parent = parents;
+      @(posedge clk);
+      #1 release dut.sort_parent;
+    end
+  end
+
   // Leaf trace
   logic trace;
 

@@ -180,8 +180,8 @@ module tb_traceback;
     errors++;
   endtask
 
-  // In a four-state run no control signal may be unknown once the first
-  // reset has passed.
+  // In a four-state run no control signal, and no out_last, may be unknown
+  // once the first reset has passed.
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -189,9 +189,8 @@ module tb_traceback;
       reset_seen <= 1'b1;
     end else if (reset_seen && $isunknown({tb_free, pay_free, pay_we, job_valid, job_ready, out_valid, sts_valid, sts_fire})) begin
       fail("control output unknown after reset");
-    end
-    if (out_valid === 1'b1 && $isunknown(out_last)) begin
-      fail("out_last unknown on a payload word");
+    end else if (reset_seen && $isunknown(out_last)) begin
+      fail("out_last unknown after reset");
     end
   end
 
