@@ -82,7 +82,8 @@ after that status word has been taken. A codeword with an error sends only its
 status word.
 
 Payload word w carries a[32w + j] in bit j; the bits above A - 1 in the last
-word are 0. ``out_last`` is 1 on the last word of each codeword.
+word are 0. ``out_last`` is 1 on the last word of each codeword and 0 while
+no word is offered.
 
 =======  ==============  ==========================================================
 bits     field           meaning
@@ -191,6 +192,12 @@ follows the synchronized release (its registers reset to 0), so no transfer comp
 reset is asserted. A reset must be held low for at least 40 ns (44
 ``core_clk`` and 8 ``ring_clk`` cycles), which clears every pipeline of its own
 domain and both ends of the queue and the status handshake.
+
+``out_last`` is cleared by the first rising ``core_clk`` edge after
+``core_rst_n`` falls. The data outputs ``out_data``, ``sts_data`` and
+``ring_out_data`` are not reset, so after power-up they are unknown until the
+first word is sent on them. They mean something only while their valid is 1,
+and ``scan_out`` is always 0.
 
 =================  ==================================================================================
 reset              effect

@@ -241,10 +241,46 @@ result, the leaf's four LLRs, goes from the f/g output register straight to
 the leaf unit and is never stored.
 
 The traceback store has one word for each leaf step with an information bit,
-7L + 4 bits wide: the four decided bits of each survivor slot, the parent of
-each slot, and the leaf's information mask. At L = 4 this is 28 bits of the
-64, and a codeword needs at most 128 words. The pattern memory holds pattern p
-word w at address 16p + w.
+and a codeword needs at most 128 words. The word is 7L + 4 bits wide on its
+way from ``survivor`` to ``traceback`` and is stored in the low bits of the
+64. With W the width of a path index (see Path indexes below), bits 4i + 3 to
+4i hold the four decided bits of survivor slot i, the W bits from 4L + W i
+hold its parent, and the four bits from 4L + W L hold the leaf's information
+mask. At L = 4 the fields take 28 bits and the top 4 are 0. The pattern
+memory holds pattern p word w at address 16p + w.
+
+=============  ===========  ===========  ==============
+``LIST_SIZE``  W            bits used    unused codes
+=============  ===========  ===========  ==============
+4              2            28 of 32     none
+5              3            39           5 to 7
+6              3            46           6, 7
+7              3            53           7
+8              3            60           none
+=============  ===========  ===========  ==============
+
+Path indexes
+~~~~~~~~~~~~
+
+A path or slot index is W = ceil(log2 L) bits wide, so at L = 5, 6 and 7 the
+codes L to 7 are unused. The sorter never gives such a code as a parent, and
+no pointer or slot is ever loaded with one. We still define what one would
+do, so that no index can read outside its array. Every select by a path index
+is built as an AND-OR of one-hot terms, and an unused code therefore selects
+nothing and reads zero:
+
+* the read crossbar of ``llr_xbar`` gives a word of zero LLRs
+* the pointer copy of ``llr_xbar`` copies a row of zeros, which points every
+  stage at path 0
+* the partial-sum copy of ``psum`` starts from all-zero bits
+* a lane of the backward pass in ``traceback`` reads decided bits 0 and
+  parent 0
+* the winner scan reads a failed CRC and metric 0 (at L = 5 to 7 its index
+  steps onto an unused code as the scan ends, and that value is not used)
+
+At L = 4 and 8 every code is a path and the selects are plain multiplexers.
+Assertions check that every parent leaving the sorter, every pointer read in
+``llr_xbar`` and every slot and parent followed in ``traceback`` is below L.
 
 Tree traversal
 ~~~~~~~~~~~~~~
