@@ -1,0 +1,709 @@
+diff -ruN a/rtl/crc_prune.sv b/rtl/crc_prune.sv
+--- a/rtl/crc_prune.sv
++++ b/rtl/crc_prune.sv
+@@ -0,0 +1,394 @@
++// Distributed CRC pruning: a CRC-24C parity register and a sticky fail flag
++// for every path, copied with the path like the partial sums. A walk over the
++// interleaver table gives the frame position of each information bit in
++// decoding order, and the rows and check masks of a leaf are registered well
++// before its survivor cycle, where the survivors' parity is updated and every
++// CRC bit decided in the leaf is checked. A flagged path's candidates are
++// invalid at the next sort, and once every path is flagged or invalid the
++// tree controller stops the decode.
++module crc_prune
++  import polar_pkg::*;
++#(
++  parameter int  LIST_SIZE = 8,
++  localparam int L         = LIST_SIZE,
++  localparam int PW        = $clog2(LIST_SIZE)
++) (
++  input  logic            clk,
++  input  logic            rst_n,
++
++  // codeword, from decode start on
++  input  logic            init,
++  input  logic            enable,
++  input  logic [7:0]      a_len,
++  input  logic [15:0]     rnti,
++
++  // leaf, write stage
++  input  logic            leaf_start,
++  input  logic [3:0]      leaf_mask,
++
++  // sorter outputs, survivor cycle
++  input  logic            sort_valid,
++  input  logic [PW*L-1:0] sort_parent,
++  input  logic [4*L-1:0]  sort_bits,
++
++  // path state after the survivor cycle
++  input  logic [L-1:0]    path_valid,
++  output logic [L-1:0]    pruned,
++  output logic            stop
++);
++
++  localparam int GROUPS = K_MAX / 4;
++  localparam int QUEUE_DEPTH = 12;
++  localparam logic [23:0] CRC_POLY = 24'hB2B117;
++  localparam logic [7:0] FIRST_CRC_POSITION = 8'(K_MAX - CRC_W);
++
++  function automatic logic [23:0] times_x(input logic [23:0] value);
++    return {value[22:0], 1'b0} ^ (value[23] ? CRC_POLY : 24'd0);
++  endfunction
++
++  function automatic logic [23:0] times_x8(input logic [23:0] value);
++    logic [23:0] result;
++    result = value;
++    for (int step = 0; step < 8; step++) begin
++      result = times_x(result);
++    end
++    return result;
++  endfunction
++
++  // 24 ones times x^shift, for shift 0 to 7
++  function automatic logic [8*24-1:0] ones_table();
++    logic [8*24-1:0] table_bits;
++    logic [23:0] value;
++    value = 24'hFFFFFF;
++    for (int shift = 0; shift < 8; shift++) begin
++      table_bits[24 * shift +: 24] = value;
++      value = times_x(value);
++    end
++    return table_bits;
++  endfunction
++
++  localparam logic [8*24-1:0] ONES_SHIFTED = ones_table();
++
++  function automatic logic [2:0] count_ones(input logic [3:0] value);
++    return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
++  endfunction
++
++  // Codeword constants
++  logic [7:0]  frame_skip;
++  logic [7:0]  k_bits;
++  logic [23:0] target;
++  logic [4:0]  target_steps;
++
++  assign k_bits = a_len + 8'(CRC_W);
++
++  always_ff @(posedge clk) begin
++    if (init) begin
++      frame_skip <= FIRST_CRC_POSITION - a_len;
++    end
++  end
++
++  // The leading ones contribute ones(x) x^K, built in steps of x^8 after
++  // decode start. The pattern copy alone outlasts the K/8 steps.
++  always_ff @(posedge clk) begin
++    if (init) begin
++      target <= ONES_SHIFTED[24 * k_bits[2:0] +: 24];
++      target_steps <= k_bits[7:3];
++    end else if (target_steps != 5'd0) begin
++      target <= times_x8(target);
++      target_steps <= target_steps - 5'd1;
++    end
++  end
++
++  // Interleaver walk
++  // Four table entries a cycle from entry 0 up; the entries of the frame
++  // (164 - K and up) are packed into the queue in order. A read is issued only
++  // when the queue has room for it and for the group still in flight.
++  logic [5:0]  walk_group;
++  logic        walk_more;
++  logic        walk_read;
++  logic [31:0] table_entries;
++  logic        table_valid;
++  logic [7:0]  table_position [4];
++  logic [3:0]  table_keep;
++  logic [7:0]  packed_position [4];
++  logic [2:0]  packed_count;
++
++  interleaver_table u_interleaver (
++    .group   (walk_group),
++    .entries (table_entries)
++  );
++
++  logic [7:0] queue [QUEUE_DEPTH];
++  logic [3:0] queue_count;
++  logic [3:0] queue_base;
++  logic [7:0] queue_shifted [QUEUE_DEPTH];
++  logic [2:0] pop_count;
++  logic       push;
++
++  assign walk_read = walk_more && 5'(queue_count) + (table_valid ? 5'd4 : 5'd0) <= 5'(QUEUE_DEPTH - 4);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      walk_more <= 1'b0;
++      table_valid <= 1'b0;
++    end else if (init) begin
++      walk_more <= 1'b1;
++      table_valid <= 1'b0;
++    end else begin
++      if (walk_read) begin
++        walk_more <= walk_group != 6'(GROUPS - 1);
++      end
++      table_valid <= walk_read;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (init) begin
++      walk_group <= 6'd0;
++    end else if (walk_read) begin
++      walk_group <= walk_group + 6'd1;
++    end
++  end
++
++  // lane 3 holds entry 4g, lane 0 entry 4g + 3
++  always_ff @(posedge clk) begin
++    if (walk_read) begin
++      for (int lane = 0; lane < 4; lane++) begin
++        table_position[lane] <= table_entries[8 * (3 - lane) +: 8];
++      end
++    end
++  end
++
++  always_comb begin
++    for (int lane = 0; lane < 4; lane++) begin
++      table_keep[lane] = table_position[lane] >= frame_skip;
++    end
++  end
++
++  always_comb begin
++    packed_position = table_position;
++    packed_count = 3'd0;
++    for (int lane = 0; lane < 4; lane++) begin
++      if (table_keep[lane]) begin
++        packed_position[packed_count[1:0]] = table_position[lane];
++        packed_count = packed_count + 3'd1;
++      end
++    end
++  end
++
++  assign push = table_valid;
++
++  // Position queue
++  logic       take;
++  logic [1:0] rank [4];
++
++  assign take = leaf_start && leaf_mask != 4'd0;
++  assign pop_count = take ? count_ones(leaf_mask) : 3'd0;
++  assign queue_base = queue_count - 4'(pop_count);
++
++  // u_j takes the entry of its rank among the leaf's information bits
++  assign rank[0] = 2'd0;
++  assign rank[1] = 2'(leaf_mask[0]);
++  assign rank[2] = 2'(leaf_mask[0]) + 2'(leaf_mask[1]);
++  assign rank[3] = 2'(leaf_mask[0]) + 2'(leaf_mask[1]) + 2'(leaf_mask[2]);
++
++  always_comb begin
++    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
++      queue_shifted[entry] = queue[entry];
++      for (int shift = 1; shift <= 4; shift++) begin
++        if (32'(pop_count) == shift && entry + shift < QUEUE_DEPTH) begin
++          queue_shifted[entry] = queue[entry + shift];
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || init) begin
++      queue_count <= 4'd0;
++    end else begin
++      queue_count <= queue_base + (push ? 4'(packed_count) : 4'd0);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
++      queue[entry] <= queue_shifted[entry];
++      for (int lane = 0; lane < 4; lane++) begin
++        if (push && 32'(queue_base) + lane == entry) begin
++          queue[entry] <= packed_position[lane];
++        end
++      end
++    end
++  end
++
++  // Leaf positions
++  logic       slot_pending;
++  logic [3:0] slot_info;
++  logic [7:0] slot_position [4];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      slot_pending <= 1'b0;
++    end else begin
++      slot_pending <= take;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (take) begin
++      slot_info <= leaf_mask;
++      for (int j = 0; j < 4; j++) begin
++        slot_position[j] <= queue[4'(rank[j])];
++      end
++    end
++  end
++
++  // Rows and check masks
++  // A payload bit at frame position J adds x^(163 - J) mod g(x) to the
++  // parity. For a CRC bit (J = 140 + k) the same table gives the one-hot mask
++  // of p[k], bit 23 - k.
++  logic [23:0] syndrome [4];
++  logic        rows_pending;
++  logic [23:0] row [4];
++  logic [23:0] check_mask [4];
++  logic [3:0]  crc_slot;
++
++  for (genvar j = 0; j < 4; j++) begin : g_syndrome
++    crc_syndrome u_syndrome (
++      .frame_index (slot_position[j]),
++      .syndrome    (syndrome[j])
++    );
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      rows_pending <= 1'b0;
++    end else begin
++      rows_pending <= slot_pending;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (slot_pending) begin
++      for (int j = 0; j < 4; j++) begin
++        crc_slot[j] <= slot_info[j] && slot_position[j] >= FIRST_CRC_POSITION;
++        row[j] <= (slot_info[j] && slot_position[j] < FIRST_CRC_POSITION) ? syndrome[j] : 24'd0;
++        check_mask[j] <= (slot_info[j] && slot_position[j] >= FIRST_CRC_POSITION) ? syndrome[j] : 24'd0;
++      end
++    end
++  end
++
++  // Expected CRC bits
++  // Each path's expected p[k] before the leaf, and which of the leaf's payload
++  // bits still change it, so that the survivor cycle needs one select and a
++  // few XORs. A payload bit that comes after c[A+k] in decoding order never
++  // feeds p[k].
++  logic [23:0]  parity [L];
++  logic         flag [L];
++  logic [3:0]   expected [L];
++  logic [3:0]   depend [4];
++
++  always_ff @(posedge clk) begin
++    if (rows_pending) begin
++      for (int p = 0; p < L; p++) begin
++        for (int j = 0; j < 4; j++) begin
++          expected[p][j] <= ^((parity[p] ^ target ^ {8'd0, rnti}) & check_mask[j]);
++        end
++      end
++      for (int j = 0; j < 4; j++) begin
++        for (int m = 0; m < 4; m++) begin
++          depend[j][m] <= ^(row[m] & check_mask[j]);
++        end
++      end
++    end
++  end
++
++  // Survivor cycle
++  logic [23:0] parity_next [L];
++  logic        flag_next [L];
++
++  for (genvar i = 0; i < L; i++) begin : g_survivor
++    logic [PW-1:0] source;
++    logic [3:0]    bits;
++    logic [L-1:0]  select;
++    logic [23:0]   source_parity;
++    logic [3:0]    source_expected;
++    logic          source_flag;
++    logic [23:0]   added;
++    logic [3:0]    mismatch;
++
++    assign source = sort_parent[PW*i +: PW];
++    assign bits   = sort_bits[4*i +: 4];
++
++    for (genvar j = 0; j < L; j++) begin : g_select
++      assign select[j] = source == PW'(j);
++    end
++
++    always_comb begin
++      source_parity   = '0;
++      source_expected = '0;
++      source_flag     = 1'b0;
++      for (int j = 0; j < L; j++) begin
++        source_parity   |= select[j] ? parity[j] : '0;
++        source_expected |= select[j] ? expected[j] : '0;
++        source_flag     |= select[j] && flag[j];
++      end
++    end
++
++    always_comb begin
++      added = '0;
++      for (int j = 0; j < 4; j++) begin
++        added ^= bits[j] ? row[j] : '0;
++      end
++    end
++
++    always_comb begin
++      for (int j = 0; j < 4; j++) begin
++        mismatch[j] = crc_slot[j] && (bits[j] ^ source_expected[j] ^ ^(bits & depend[j]));
++      end
++    end
++
++    assign parity_next[i] = source_parity ^ added;
++    assign flag_next[i]   = source_flag || mismatch != 4'd0;
++  end
++
++  always_ff @(posedge clk) begin
++    if (init) begin
++      for (int p = 0; p < L; p++) begin
++        parity[p] <= 24'd0;
++        flag[p] <= 1'b0;
++      end
++    end else if (sort_valid && enable) begin
++      parity <= parity_next;
++      flag <= flag_next;
++    end
++  end
++
++  // Stop
++  // The stop is taken straight from the registers in the cycle after the
++  // survivor cycle, the cycle in which the last leaf's step_done reaches the
++  // tree controller, so that it can still turn that finish into a stop.
++  logic         checked;
++  logic [L-1:0] done;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || init) begin
++      checked <= 1'b0;
++    end else begin
++      checked <= sort_valid && enable;
++    end
++  end
++
++  for (genvar p = 0; p < L; p++) begin : g_pruned
++    assign pruned[p] = enable && flag[p];
++    assign done[p]   = flag[p] || !path_valid[p];
++  end
++
++  assign stop = checked && done == '1;
++
++  // checks
++  assert property (@(posedge clk) disable iff (!rst_n) take |-> queue_count >= 4'(pop_count) && target_steps == 5'd0);
++  assert property (@(posedge clk) disable iff (!rst_n) push |-> queue_base + 4'(packed_count) <= 4'(QUEUE_DEPTH));
++
++endmodule
+diff -ruN a/rtl/dec_core.sv b/rtl/dec_core.sv
+--- a/rtl/dec_core.sv
++++ b/rtl/dec_core.sv
+@@ -3,7 +3,9 @@
+ // whose path slices read their LLRs through the crossbar and hand each leaf's
+ // four LLRs to the leaf units. An information leaf then goes through the
+ // sorter to the survivor update, which copies pointers and partial sums and
+-// writes one traceback word.
++// writes one traceback word. With CRC pruning enabled by the codeword's
++// CONTROL bit 0, a path that fails a CRC bit takes part in no further sort,
++// and the decode stops once no path is left.
+ module dec_core
+   import polar_pkg::*;
+ #(
+@@ -49,7 +51,8 @@
+   output logic [OFFSET_W-1:0]   tb_offset,
+   output logic [63:0]           tb_desc,
+   output logic [31:0]           tb_control,
+-  output logic                  tb_error
++  output logic                  tb_error,
++  output logic                  tb_early
+ );
+ 
+   // Tree controller
+@@ -72,6 +75,7 @@
+   logic [3:0] leaf_mask;
+   logic [5:0] leaf_position;
+   logic       step_done;
++  logic       stop;
+ 
+   tree_ctrl u_tree_ctrl (
+     .clk              (clk),
+@@ -98,6 +102,7 @@
+     .tb_desc          (tb_desc),
+     .tb_control       (tb_control),
+     .tb_error         (tb_error),
++    .tb_early         (tb_early),
+     .init             (init),
+     .op_valid         (op_valid),
+     .op_root          (op_root),
+@@ -116,7 +121,8 @@
+     .leaf_start       (leaf_start),
+     .leaf_mask        (leaf_mask),
+     .leaf_position    (leaf_position),
+-    .step_done        (step_done)
++    .step_done        (step_done),
++    .stop             (stop)
+   );
+ 
+   // Path state
+@@ -211,6 +217,39 @@
+     .beta           (beta)
+   );
+ 
++  // CRC pruning
++  logic [L-1:0]          pruned;
++  logic                  info_leaf;
++  logic [L*METRIC_W-1:0] leaf_metric;
++
++  crc_prune #(
++    .LIST_SIZE (LIST_SIZE)
++  ) u_crc_prune (
++    .clk         (clk),
++    .rst_n       (rst_n),
++    .init        (init),
++    .enable      (tb_control[0]),
++    .a_len       (tb_desc[13:6]),
++    .rnti        (tb_desc[29:14]),
++    .leaf_start  (leaf_start),
++    .leaf_mask   (leaf_mask),
++    .sort_valid  (sort_valid),
++    .sort_parent (sort_parent),
++    .sort_bits   (sort_bits),
++    .path_valid  (path_valid),
++    .pruned      (pruned),
++    .stop        (stop)
++  );
++
++  // A pruned path enters an information leaf as invalid, so every one of its
++  // candidates reaches the sorter at METRIC_INVALID. All-frozen leaves keep
++  // its metric, as they keep every path's.
++  assign info_leaf = leaf_mask != 4'd0;
++
++  for (genvar p = 0; p < L; p++) begin : g_leaf_metric
++    assign leaf_metric[p*METRIC_W +: METRIC_W] = (pruned[p] && info_leaf) ? INVALID : metric[p*METRIC_W +: METRIC_W];
++  end
++
+   // Leaf units
+   // The leaf units are clocked for the three edges that take a leaf from
+   // their input to their output and clear their valid again, and during
+@@ -243,7 +282,7 @@
+       .rst_n        (rst_n),
+       .in_valid     (leaf_start),
+       .in_llr       (leaf_llr[p*4*LLR_W +: 4*LLR_W]),
+-      .in_metric    (metric[p*METRIC_W +: METRIC_W]),
++      .in_metric    (leaf_metric[p*METRIC_W +: METRIC_W]),
+       .in_info_mask (leaf_mask),
+       .out_valid    (leaf_valid[p]),
+       .out_metric   (candidate_metric[p*16*METRIC_W +: 16*METRIC_W]),
+diff -ruN a/rtl/polar_dec.sv b/rtl/polar_dec.sv
+--- a/rtl/polar_dec.sv
++++ b/rtl/polar_dec.sv
+@@ -99,6 +99,7 @@
+   logic [63:0]           tb_desc;
+   logic [31:0]           tb_control;
+   logic                  tb_error;
++  logic                  tb_early;
+ 
+   // traceback to out_fmt
+   logic                  pay_free;
+@@ -186,7 +187,8 @@
+     .tb_offset      (tb_offset),
+     .tb_desc        (tb_desc),
+     .tb_control     (tb_control),
+-    .tb_error       (tb_error)
++    .tb_error       (tb_error),
++    .tb_early       (tb_early)
+   );
+ 
+   traceback #(
+@@ -205,6 +207,7 @@
+     .tb_desc    (tb_desc),
+     .tb_control (tb_control),
+     .tb_error   (tb_error),
++    .tb_early   (tb_early),
+     .pay_free   (pay_free),
+     .pay_we     (pay_we),
+     .pay_index  (pay_index),
+diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -38,7 +38,7 @@
+   localparam logic [9:0] ADDRESS_STATUS    = 10'h002;
+   localparam logic [9:0] ADDRESS_PAT_VALID = 10'h003;
+ 
+-  localparam logic [31:0] ID_VALUE = {16'h5044, 4'd0, 4'(LIST_SIZE), 8'h01};
++  localparam logic [31:0] ID_VALUE = {16'h5044, 4'd1, 4'(LIST_SIZE), 8'h01};
+ 
+   logic [1:0]  position;
+   logic        header;
+diff -ruN a/rtl/traceback.sv b/rtl/traceback.sv
+--- a/rtl/traceback.sv
++++ b/rtl/traceback.sv
+@@ -27,6 +27,7 @@
+   input  logic [31:0]               tb_control,
+   /* verilator lint_on UNUSEDSIGNAL */
+   input  logic                      tb_error,
++  input  logic                      tb_early,
+ 
+   // payload register writes
+   input  logic                      pay_free,
+@@ -114,6 +115,8 @@
+   logic [15:0]         half_rnti [2];
+   logic [7:0]          half_tag [2];
+   logic [1:0]          half_error;
++  logic [1:0]          half_early;
++  logic [1:0]          half_status_only;
+ 
+   // current codeword
+   logic [7:0]          words;
+@@ -206,8 +209,10 @@
+   logic [15:0]         status_metric;
+ 
+   // store halves
++  // An errored or stopped codeword has no passes and sends its status alone.
+   assign close_half = tb_done;
+-  assign release_half = pass2_done || (state == IDLE && half_full[read_half] && half_error[read_half]);
++  assign half_status_only = half_error | half_early;
++  assign release_half = pass2_done || (state == IDLE && half_full[read_half] && half_status_only[read_half]);
+ 
+   always_comb begin
+     half_full_next = half_full;
+@@ -238,8 +243,10 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       half_error <= 2'b00;
++      half_early <= 2'b00;
+     end else if (close_half) begin
+       half_error[write_half] <= tb_error;
++      half_early[write_half] <= tb_early;
+     end
+   end
+ 
+@@ -294,7 +301,7 @@
+       case (state)
+         IDLE: begin
+           if (half_full[read_half]) begin
+-            state <= half_error[read_half] ? FINISH : PASS1;
++            state <= half_status_only[read_half] ? FINISH : PASS1;
+           end
+         end
+         PASS1: begin
+@@ -332,7 +339,7 @@
+     end
+   end
+ 
+-  assign engine_start = (state == IDLE && half_full[read_half] && !half_error[read_half]) || (state == WAIT_PAYLOAD && pay_free);
++  assign engine_start = (state == IDLE && half_full[read_half] && !half_status_only[read_half]) || (state == WAIT_PAYLOAD && pay_free);
+   assign engine_run = state == PASS1 || state == PASS2;
+   assign walk_start = (state == IDLE && engine_start) || pass1_done;
+ 
+@@ -683,7 +690,7 @@
+     if (state == IDLE && half_full[read_half]) begin
+       job_words <= 3'd0;
+       job_tail <= a_len[4:0];
+-      job_status <= {16'd0, 6'd0, 1'b1, 1'b0, half_tag[read_half]};
++      job_status <= {16'd0, 5'd0, half_early[read_half], !half_early[read_half], 1'b0, half_tag[read_half]};
+     end else if (state == WAIT_PAYLOAD && pay_free) begin
+       job_words <= 3'((a_len + 8'd31) >> 5);
+       job_status <= {status_metric, 6'd0, 1'b0, !best_key[12], half_tag[read_half]};
+diff -ruN a/rtl/tree_ctrl.sv b/rtl/tree_ctrl.sv
+--- a/rtl/tree_ctrl.sv
++++ b/rtl/tree_ctrl.sv
+@@ -37,6 +37,7 @@
+   output logic [63:0] tb_desc,
+   output logic [31:0] tb_control,
+   output logic        tb_error,
++  output logic        tb_early,
+ 
+   // decoder core
+   output logic        init,
+@@ -57,7 +58,8 @@
+   output logic        leaf_start,
+   output logic [3:0]  leaf_mask,
+   output logic [5:0]  leaf_position,
+-  input  logic        step_done
++  input  logic        step_done,
++  input  logic        stop
+ );
+ 
+   // Stage tables
+@@ -126,10 +128,12 @@
+   logic [3:0] stages;
+   logic [6:0] final_leaf;
+   logic       start;
++  logic       halt;
+ 
+   assign length_code = tb_desc[1:0];
+   assign a_len       = tb_desc[13:6];
+   assign start       = state == IDLE && cw_valid && tb_free;
++  assign halt        = (state == RUN || state == DRAIN) && stop;
+ 
+   always_comb begin
+     case (length_code)
+@@ -358,6 +362,8 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       leaf_pipe_valid <= '0;
++    end else if (halt) begin
++      leaf_pipe_valid <= '0;
+     end else begin
+       leaf_pipe_valid <= {leaf_pipe_valid[2:0], issue && stage == 4'd3};
+     end
+@@ -409,12 +415,14 @@
+           state <= descriptor_error ? DONE : RUN;
+         end
+         RUN: begin
+-          if (issue && op_done && stage == 4'd3 && leaf == final_leaf) begin
++          if (halt) begin
++            state <= DONE;
++          end else if (issue && op_done && stage == 4'd3 && leaf == final_leaf) begin
+             state <= DRAIN;
+           end
+         end
+         DRAIN: begin
+-          if (final_step) begin
++          if (final_step || halt) begin
+             state <= DONE;
+           end
+         end
+@@ -426,6 +434,20 @@
+   end
+ 
+   // Handshakes
++  // A stopped decode releases its LLR slot unless the root's g has already done so.
++  logic root_release;
++  logic released;
++
++  assign root_release = issue && op_done && stage == stages && is_g;
++
++  always_ff @(posedge clk) begin
++    if (start) begin
++      released <= 1'b0;
++    end else if (root_release) begin
++      released <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       cw_ready   <= 1'b0;
+@@ -434,11 +456,17 @@
+       init       <= 1'b0;
+       tb_done    <= 1'b0;
+       tb_error   <= 1'b0;
++      tb_early   <= 1'b0;
+     end else begin
+       cw_ready   <= start;
+-      cw_release <= (state == CHECK && descriptor_error) || (issue && op_done && stage == stages && is_g);
++      cw_release <= (state == CHECK && descriptor_error) || root_release || (halt && !released);
+       init       <= start;
+-      tb_done    <= (state == CHECK && descriptor_error) || (state == DRAIN && final_step);
++      tb_done    <= (state == CHECK && descriptor_error) || (state == DRAIN && final_step) || halt;
++      if (start) begin
++        tb_early <= 1'b0;
++      end else if (halt) begin
++        tb_early <= 1'b1;
++      end
+       if (start) begin
+         pat_req <= 1'b1;
+       end else if (pat_done) begin

@@ -1,0 +1,38 @@
+# Final revision: the base RTL with eco/dcrc.patch applied, in build/dcrc/rtl
+
+DCRC_DIR   := build/dcrc
+DCRC_FILES := eco/dcrc.f
+
+.PHONY: dcrc-rtl dcrc-lint dcrc-bench dcrc-patch-test
+
+dcrc-rtl:
+	rm -rf $(DCRC_DIR)/rtl
+	mkdir -p $(DCRC_DIR)
+	cp -r rtl $(DCRC_DIR)/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(DCRC_DIR) < eco/dcrc.patch \
+	  || { echo "eco/dcrc.patch does not apply to rtl/"; exit 1; }
+	@if find $(DCRC_DIR)/rtl -name '*.rej' | grep -q .; then echo "rejected hunks in $(DCRC_DIR)/rtl"; exit 1; fi
+	@for file in $$(cat $(DCRC_FILES)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+# Lint of the patched RTL at the smallest, the planned and the largest list size
+dcrc-lint: dcrc-rtl
+	for size in 4 5 8; do \
+	  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-COMBDLY -GLIST_SIZE=$$size --top-module polar_dec \
+	    -f $(DCRC_FILES) macros/*.v tests/models/ICGx1_ASAP7_75t_R.v || exit 1; \
+	done
+
+# The top-level testbench on the patched RTL, built as tb/run_bench.sh builds it
+dcrc-bench: dcrc-rtl
+	sh eco/dcrc_bench.sh $(DCRC_FILES) $(DCRC_DIR)/bench
+
+# A patch with a hunk that matches nothing must stop dcrc-rtl
+dcrc-patch-test:
+	rm -rf $(DCRC_DIR)/patch_test
+	mkdir -p $(DCRC_DIR)/patch_test
+	cp -r rtl eco $(DCRC_DIR)/patch_test/
+	sed -i '0,/^-  /s//-  no such line /' $(DCRC_DIR)/patch_test/eco/dcrc.patch
+	if $(MAKE) -C $(DCRC_DIR)/patch_test -f eco/eco.mk dcrc-rtl DCRC_DIR=out > $(DCRC_DIR)/patch_test.log 2>&1; then \
+	  echo "dcrc-rtl took a broken patch"; exit 1; \
+	else \
+	  grep "does not apply" $(DCRC_DIR)/patch_test.log; \
+	fi
