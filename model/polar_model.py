@@ -202,7 +202,8 @@ def leaf_unit(llrs, metrics, info_mask):
     frozen_one = (CANDIDATE_BITS.astype(bool) & frozen).any(axis=1)
     candidates = np.minimum(METRIC_SAT, metrics + penalty)
     candidates = np.where((metrics == METRIC_INVALID) | frozen_one, METRIC_INVALID, candidates)
-    first_u3 = (decide3[:, :8] < 0).astype(np.int32)
+    # with u3 frozen the u3 = 0 candidate of each pair goes first
+    first_u3 = ((decide3[:, :8] < 0) & bool(info_mask & 8)).astype(np.int32)
     return candidates, first_u3
 
 

@@ -415,9 +415,9 @@ def test_five_g_leaves_keep_u3_information():
     assert leaves == 27744
 
 
-@pytest.mark.xfail(strict=True, reason="a leaf with u3 frozen and u0 or u1 information can order a pair "
-                   "against its hint, and the sorter then loses one of the best L")
 def test_sorter_with_u3_frozen():
+    # u3 frozen with u0 and u1 information: the hint must not put the invalid
+    # u3 = 1 candidate of a pair first
     llrs = [[6, 9, 3, -8]] + [[0] * 4] * 3
     metrics, first_u3 = pm.leaf_unit(llrs, [0] + [pm.METRIC_INVALID] * 3, 0x3)
     survivor_metrics, _, _, _ = pm.sorter(metrics, first_u3, 4)

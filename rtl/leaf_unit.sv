@@ -216,10 +216,12 @@ module leaf_unit
   end
 
   // Hard decision of u3, where a zero LLR must read as positive
+  // A frozen u3 makes every u3 = 1 candidate invalid, so its partner goes
+  // first whatever L3 says; the sorter never compares the two of a pair.
   logic [7:0] first_u3;
 
   for (genvar q = 0; q < 8; q++) begin : g_first_u3
-    assign first_u3[q] = tree_u3[q].negative && tree_u3[q].magnitude != '0;
+    assign first_u3[q] = tree_info_mask[3] && tree_u3[q].negative && tree_u3[q].magnitude != '0;
   end
 
   // Output register

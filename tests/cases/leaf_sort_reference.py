@@ -20,7 +20,7 @@ def llr_g(a, b, s):
 
 
 def leaf(llrs, metric, info_mask):
-    """Return the 16 candidate metrics and the 8 hard decisions of u3."""
+    """Return the 16 candidate metrics and the 8 hard decisions of u3 (0 where u3 is frozen)."""
     l0 = llr_f(llrs[0], llrs[2])
     l1 = llr_f(llrs[1], llrs[3])
     metrics = []
@@ -44,7 +44,7 @@ def leaf(llrs, metric, info_mask):
         else:
             metrics.append(min(METRIC_SAT, metric + penalty))
         if c < 8:
-            first_u3.append(1 if decision_llrs[3] < 0 else 0)
+            first_u3.append(1 if decision_llrs[3] < 0 and info_mask & 8 else 0)
     return metrics, first_u3
 
 
