@@ -84,9 +84,9 @@ module reset_tb;
   endfunction
 
   // From the assertion on, valid and ready outputs are 0; after the release no
-  // valid or ready is unknown, and with no traffic offered no valid rises.
-  // out_last, like the data outputs, means something only while out_valid is
-  // 1, so its unknown samples are counted and reported, not judged.
+  // valid, ready or out_last is unknown, and with no traffic offered no valid
+  // rises. The data outputs mean something only while their valid is 1, so
+  // their unknown bits are counted and reported, not judged.
   task automatic check_outputs(string clock);
     samples++;
     if (in_reset && (desc_ready !== 1'b0 || llr_ready !== 1'b0 || out_valid !== 1'b0
@@ -100,6 +100,7 @@ module reset_tb;
       if ($isunknown(llr_ready)) fault("llr_ready", $sformatf("%s: llr_ready is %b", clock, llr_ready));
       if (out_valid !== 1'b0) fault("out_valid", $sformatf("%s: out_valid is %b", clock, out_valid));
       out_last_unknown += $isunknown(out_last);
+      if ($isunknown(out_last)) fault("out_last", $sformatf("%s: out_last is %b", clock, out_last));
       if (sts_valid !== 1'b0) fault("sts_valid", $sformatf("%s: sts_valid is %b", clock, sts_valid));
       if (ring_out_valid !== 1'b0) fault("ring_out_valid", $sformatf("%s: ring_out_valid is %b", clock, ring_out_valid));
       desc_ready_seen |= desc_ready === 1'b1;

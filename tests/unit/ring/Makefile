@@ -16,8 +16,9 @@ RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(SEED) +seed=$(SEED)
 
 test: ring fifo
 
-ring: $(BUILD)/ring/L8/Vtb_ring $(BUILD)/ring/L4/Vtb_ring
+ring: $(BUILD)/ring/L8/Vtb_ring $(BUILD)/ring/L5/Vtb_ring $(BUILD)/ring/L4/Vtb_ring
 	$(BUILD)/ring/L8/Vtb_ring $(RANDOM_START)
+	$(BUILD)/ring/L5/Vtb_ring $(RANDOM_START)
 	$(BUILD)/ring/L4/Vtb_ring $(RANDOM_START)
 
 fifo: $(BUILD)/fifo/Vtb_cdc_fifo

@@ -5,7 +5,7 @@ module tb_ring #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [31:0] ID_VALUE = LIST_SIZE == 8 ? 32'h5044_0801 : 32'h5044_0401;
+  localparam logic [31:0] ID_VALUE = {16'h5044, 4'h0, 4'(LIST_SIZE), 8'h01};
 
   localparam logic [1:0] KIND_OTHER    = 2'd0;
   localparam logic [1:0] KIND_WRITE    = 2'd1;
