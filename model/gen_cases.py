@@ -2,6 +2,7 @@
 """Write the polar_dec testbench case sets into tests/cases/<set>/."""
 
 import argparse
+import re
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -11,9 +12,19 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import polar_model as pm  # noqa: E402
 
-CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+ROOT = Path(__file__).resolve().parents[1]
+CASES_DIR = ROOT / "tests" / "cases"
+TOP_RTL = ROOT / "rtl" / "polar_dec.sv"
 LENGTH_CODES = {n: code for code, n in pm.CODE_LENGTHS.items()}
 ALL_LENGTHS = (128, 256, 512)
+
+
+def rtl_list_size():
+    """LIST_SIZE that the top level is built at, from its parameter default."""
+    found = re.findall(r"parameter\s+int\s+LIST_SIZE\s*=\s*(\d+)", TOP_RTL.read_text())
+    if len(found) != 1:
+        raise RuntimeError(f"{TOP_RTL} has {len(found)} LIST_SIZE defaults, expected one")
+    return int(found[0])
 
 
 @dataclass
@@ -92,6 +103,7 @@ class CaseSet:
             "last.hex": last_lines,
             "sts.hex": sts_lines,
             "count.hex": [f"{c:08x}" for c in counts],
+            "list_size.hex": [f"{self.list_size:x}"],
         }
         for name, lines in files.items():
             (directory / name).write_text("".join(line + "\n" for line in lines))
@@ -448,7 +460,8 @@ def parse_args(argv=None):
     snr = parser.add_mutually_exclusive_group()
     snr.add_argument("--eb-n0", help="Eb/N0 in dB, a value or a range LO:HI (--eb-n0=-1:5 when negative)")
     snr.add_argument("--es-n0", help="Es/N0 in dB, a value or a range LO:HI (--es-n0=-1:5 when negative)")
-    parser.add_argument("--list-size", type=int, default=4, choices=pm.LIST_SIZES)
+    parser.add_argument("--list-size", type=int, default=rtl_list_size(), choices=pm.LIST_SIZES,
+                        help="LIST_SIZE of the expected outputs (default: the default of rtl/polar_dec.sv)")
     parser.add_argument("--verbose", action="store_true", help="print one line per codeword")
     args = parser.parse_args(argv)
 
@@ -468,7 +481,8 @@ def main(argv=None):
     args = parse_args(argv)
     if args.all:
         for standard in STANDARD_SETS.values():
-            main(standard + ["--out", str(args.out)] + (["--verbose"] if args.verbose else []))
+            main(standard + ["--out", str(args.out), "--list-size", str(args.list_size)]
+                 + (["--verbose"] if args.verbose else []))
         return
     for name in args.sets:
         build, seed = BUILDERS[name]

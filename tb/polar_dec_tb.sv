@@ -10,9 +10,6 @@ module polar_dec_tb;
   localparam int SETTLE_RING_CYCLES = 30;
   localparam int RESET_MIN_PS = 40000;
 
-  // the size that the design is built at and the case sets are written for
-  localparam int LIST_SIZE = 4;
-  localparam logic [31:0] ID_VALUE = {16'h5044, 4'h0, 4'(LIST_SIZE), 8'h01};
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
   localparam logic [9:0] ADDRESS_STATUS = 10'h002;
@@ -135,6 +132,10 @@ module polar_dec_tb;
   bit     done = 1'b0;
 
   // case set
+  string       cases_root;
+  int          list_size = 0;
+  bit          size_checked = 1'b0;
+  logic [3:0]  size_memory [0:0];
   logic [95:0] set_tag;
   logic [31:0] count_memory [0:2];
   logic [15:0] loaded_memory [0:0];
@@ -209,6 +210,8 @@ module polar_dec_tb;
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
     void'($urandom(seed));
     core_period_ps = longint'(core_period_ns * 1000.0);
     ring_period_ps = longint'(ring_period_ns * 1000.0);
@@ -329,7 +332,7 @@ module polar_dec_tb;
   endfunction
 
   task automatic load_set(input string name);
-    string directory = {"tests/cases/", name, "/"};
+    string directory = {cases_root, "/", name, "/"};
     int    beats = 0;
     int    words = 0;
 
@@ -359,6 +362,26 @@ module polar_dec_tb;
     end
     set_loaded = loaded_memory[0];
 
+    // Every set of a run must be written for one LIST_SIZE, and the block must report it in ID.
+    size_memory[0] = '0;
+    $readmemh({directory, "list_size.hex"}, size_memory);
+    if (size_memory[0] < 4'd4 || size_memory[0] > 4'd8) begin
+      fail($sformatf("set %s: LIST_SIZE %0d in list_size.hex, 4 to 8 expected", name, size_memory[0]));
+      finish_run();
+    end
+    if (list_size != 0 && int'(size_memory[0]) != list_size)
+      fail($sformatf("set %s is written for LIST_SIZE %0d, the sets before it for %0d", name, size_memory[0], list_size));
+    list_size = int'(size_memory[0]);
+    if (!size_checked) begin
+      logic [31:0] value;
+      size_checked = 1'b1;
+      read_register(ADDRESS_ID, value);
+      checks++;
+      if (value !== id_value())
+        fail($sformatf("ID reads %h (LIST_SIZE %0d), the case sets are written for LIST_SIZE %0d",
+                       value, value[11:8], list_size));
+    end
+
     // offsets, and the set against the interface rules
     for (int i = 0; i < codeword_count; i++) begin
       logic [63:0] d = desc_memory[i];
@@ -381,8 +404,8 @@ module polar_dec_tb;
     if (beats != beat_count || words != word_count)
       fail($sformatf("set %s: %0d beats and %0d words by the descriptors, count.hex gives %0d and %0d",
                      name, beats, words, beat_count, word_count));
-    note($sformatf("set %s: %0d codewords, %0d beats, %0d payload words, patterns %h",
-                   name, codeword_count, beat_count, word_count, set_loaded));
+    note($sformatf("set %s: %0d codewords, %0d beats, %0d payload words, patterns %h, LIST_SIZE %0d",
+                   name, codeword_count, beat_count, word_count, set_loaded, list_size));
   endtask
 
   // Queues codeword index of the set. With unloaded set, the block holds no
@@ -449,6 +472,10 @@ module polar_dec_tb;
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, value, expected, mask));
   endtask
+
+  function automatic logic [31:0] id_value();
+    return {16'h5044, 4'h0, 4'(list_size), 8'h01};
+  endfunction
 
   function automatic logic [31:0] status_value(input bit busy);
     return {14'd0, dropped_model, busy, 16'(u_checker.status_times.size())};
@@ -888,7 +915,7 @@ module polar_dec_tb;
     load_set("basic");
 
     // registers after reset
-    check_register("ID", ADDRESS_ID, ID_VALUE);
+    check_register("ID", ADDRESS_ID, id_value());
     check_control('0, "after reset");
     check_status_idle("after reset");
     check_register("PAT_VALID after reset", ADDRESS_PAT_VALID, '0);
@@ -910,7 +937,7 @@ module polar_dec_tb;
       u_ring.write(10'h300 + 10'(w), 32'hffff_ffff);
     u_ring.drain();
     settle();
-    check_register("ID after a write", ADDRESS_ID, ID_VALUE);
+    check_register("ID after a write", ADDRESS_ID, id_value());
     check_control('0, "after writes elsewhere");
     check_status_idle("after writes elsewhere");
     check_register("PAT_VALID after writes elsewhere", ADDRESS_PAT_VALID, '0);
@@ -1068,7 +1095,7 @@ module polar_dec_tb;
     // a dropped write, an answered read and a passing frame while the core is in reset
     repeat (4) @(posedge ring_clk);
     write_pattern_word(victim, 15, pattern_memory[16 * victim + 15]);
-    check_register("ID during a core reset", ADDRESS_ID, ID_VALUE);
+    check_register("ID during a core reset", ADDRESS_ID, id_value());
     foreign_frame();
     u_ring.write(ADDRESS_CONTROL, 32'h0000_0001);
     check_control(32'h0000_0001, "written during a core reset");
@@ -1207,7 +1234,7 @@ module polar_dec_tb;
     release_ring_reset();
     u_ring.wait_read(ticket, value, ok);
     checks++;
-    if (!ok || value !== ID_VALUE)
+    if (!ok || value !== id_value())
       fail($sformatf("ID read in the first cycle after the ring reset gives %h (ok %0d)", value, ok));
     check_control('0, "after a ring reset");
     settle();
@@ -1260,7 +1287,7 @@ module polar_dec_tb;
 
   task automatic after_reset_checks(input bit core, input string when);
     settle();
-    check_register({"ID ", when}, ADDRESS_ID, ID_VALUE);
+    check_register({"ID ", when}, ADDRESS_ID, id_value());
     check_register({"PAT_VALID ", when}, ADDRESS_PAT_VALID, {16'h0000, valid_model});
     check_status_window(when);
     if (core) begin
