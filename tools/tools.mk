@@ -7,5 +7,10 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 # Place and route (laypnr), one flow script a call
 PNR = laypnr -exit
 
+# Commands of the place-and-route tool that OpenROAD lacks, sourced by the
+# flow's run_hook where present
+export FLOW_HOOKS := $(TOOLS_DIR)/hooks
+FLOW_HOOK_FILES := $(wildcard $(TOOLS_DIR)/hooks/*.tcl)
+
 # Simulation (Poppy), four-state
 SIM = poppy sim
