@@ -30,7 +30,7 @@ export DESIGN_TOP  := $(DESIGN)
 export FUNC_SDC    := $(abspath $(FUNC_SDC))
 export RTL_FILES   := $(abspath $(RTL_FILES))
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(FLOW_HOOK_FILES)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place place_detail \

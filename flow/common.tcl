@@ -35,8 +35,16 @@ proc open_checkpoint {name {tree_built 0} {both_corners 0}} {
     set_propagated_clock [all_clocks]
   }
   source $::rc_script
+  run_hook estimates
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Additions of the place-and-route tool, kept in tools/hooks
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
 }
 
 proc save_checkpoint {name} {

@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock trees, estimated on M5 rather than by the kit's average clock wire
+# Clock trees, estimated on M5 rather than by the kit's average clock wire,
+# unless the tool's hook foretells extraction
 set_wire_rc -clock -layer M5
+run_hook estimates
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew $clock_max_skew
+  -max_skew $clock_tree_skew
 
 # Port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1

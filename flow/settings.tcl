@@ -81,8 +81,11 @@ set place_density 0.62
 set reserve_density 0.50
 set repair_max_fanout 24
 
-# Clock tree
+# Clock tree. The register skew target is clock_max_skew at both corners
+# on the extracted layout. The tree builder gets a tighter bound, because it
+# spends its bound on skew that helps timing, and routing adds about 20 ps.
 set clock_max_skew 30
+set clock_tree_skew 20
 set hold_margin 5
 
 # Global routing: share of each layer's tracks held back for the detailed router
