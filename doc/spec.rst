@@ -133,19 +133,39 @@ Per-path pruning. Wires 0 to 7 hold prefixes 0 to 3 (pair q on wires 2q and
 2q + 1, in the order the pair rule gives for the sort that contains them) and are sorted with up true; wires 8 to 15 hold prefixes 4 to 7 and are
 sorted with up false. Output wire i (i < 8) is then the element of wires i and
 i + 8 with the smaller metric, wire i on a tie. These 8 wires hold the best 8
-candidates of the path as a bitonic list. For ``LIST_SIZE`` = 4 one more level,
+candidates of the path as a bitonic list. For P = 4 (below) one more level,
 CE(i, i + 4, true) for i < 4, keeps wires 0 to 3.
+
+Padding. The network is built for P paths, the power of two at or above
+``LIST_SIZE`` (8 for sizes 5 to 8). Paths L to P - 1 enter as pads: every
+wire of a pad path carries a key whose top bit is set above the 12 metric
+bits, so it ranks above every real metric, the saturated 4094 and the
+invalid 4095 included. Two pads tie and stay in place, and a compare of a pad
+with a real wire always sends the pad to the larger side, so each such
+compare has a fixed outcome. Which wires carry a pad therefore follows from
+the network alone. Synthesis removes those compares, and the RTL gives pad
+wires no stage registers. At L = 5 the network keeps 11,533 registers in the
+whole block, where stage registers on the pad wires had given 13,621.
 
 Merge tree. At each level the lists of groups 2g and 2g + 1 (paths at the first
 level) are combined: merge(list 2g, true), merge(list 2g + 1, false), and wire
 i of the result is the element of wire i of the two with the smaller metric,
-the first on a tie. Three levels at ``LIST_SIZE`` = 8 (two at 4) leave one
-list. Its wire i is survivor i. It is not sorted; its smallest metric is the
-smaller of wire 0 of the last ascending merge and wire L-1 of the last
-descending one, the ascending one on a tie.
+the first on a tie. Three levels at P = 8 (two at 4) leave one list. Its
+wire i is survivor i. It is not sorted; its smallest metric is the smaller of
+wire 0 of the last ascending merge and wire P-1 of the last descending one,
+the ascending one on a tie.
 
-The network has 18 compare levels at ``LIST_SIZE`` = 8: 6 for the per-path
-pruning and 4 for each merge level.
+Last select. With L < P the last level keeps only L wires: survivor i is the
+smaller of wire i of the last ascending merge and wire P - L + i of the last
+descending one (wire 2P - L + i of the level), for i = 0 to L - 1, the
+ascending one on a tie. Both merges are sorted, so these pairs hold exactly
+the best L of the two lists. Keeping wires 0 to L - 1 of an ordinary select
+would not: at L = 5, with path 4 holding metrics 0, 1, 2, 3, 5, 6, 7, 8 and
+paths 0 to 3 holding 10 to 17, it keeps 8, 7, 6, 5, 3 and loses the best path.
+
+The network has 18 compare levels at P = 8 (13 at P = 4): 6 for the per-path
+pruning and 4 for each merge level, in the 7 cycles of the sort at every
+size.
 
 Decision
 ~~~~~~~~
@@ -161,29 +181,30 @@ a[0..A-1] and the status metric is min(65535, offset + winner metric).
 List size
 ---------
 
-``LIST_SIZE`` is a parameter of the RTL that takes 4 or 8. The sorter network
-above is built from bitonic merges, which need a power of two, so these are
-the only two values in the accepted range of 4 to 8 that the architecture
-supports. The plan set it from the first synthesis and placement: 8 stands
-unless its placed count lies more than 25% from 80,000 cells or its
-synthesized count passes about 110,000, the capacity of one sign-off level on
-the build machine; otherwise the supported value nearest 80,000 is taken.
+``LIST_SIZE`` is a parameter of the RTL that takes every value from 4 to 8;
+the sorter pads its network to the next power of two (above). It is set from
+trial synthesis and placement: the value whose placed count comes nearest
+80,000 cells, while both revisions stay under about 110,000 synthesized
+cells, the capacity of one sign-off level on the build machine. The final
+revision adds about 8%.
 
-=============  ===========  ============  ======  ======================
-``LIST_SIZE``  synthesized  placed        macros  run
-=============  ===========  ============  ======  ======================
-8              122,164      130,821       32      ``r01-l8-trial``
-4              60,082       63,533        20      ``r02-l4-trial``
-=============  ===========  ============  ======  ======================
+=============  ===========  =======  ======  ===========  ======================
+``LIST_SIZE``  synthesized  placed   macros  L-core       run
+=============  ===========  =======  ======  ===========  ======================
+4              60,082       63,533   20      21,518 um2   ``r02-l4-trial``
+5              80,233       85,179   23      27,722 um2   ``r08-l5-l6-trial``
+6              94,761       100,499  26      32,012 um2   ``r08-l5-l6-trial``
+8              122,164      130,821  32      40,437 um2   ``r01-l8-trial``
+=============  ===========  =======  ======  ===========  ======================
 
-At 8 the design is 63% over the planned size and past the machine's
-capacity, so the block is built at ``LIST_SIZE`` = 4. The planned size is
-therefore about 64,000 placed cells and 20 macros: five 32x46 for the LLR
-buffer, three 32x46 for each of the four paths, two 128x64 for the traceback
-store and one 256x32 for the patterns. The sorter alone is the reason: at 8
-it takes 48,500 cells, against the plan's estimate of about 32,000 for the
-whole unit. Sizes 5 to 7 would need a network padded to 8 lists with one more
-sorting stage at its end; that is not part of this architecture.
+The block is built at ``LIST_SIZE`` = 5, 6.5% over 80,000 placed cells,
+against 20.6% under at 4 and 25.6% over at 6. The final revision then comes
+to about 86,700 synthesized cells, inside the capacity, where 6 would give
+about 102,300. The planned size is therefore about 85,000 placed cells and 23
+macros: five 32x46 for the LLR buffer, three 32x46 for each of the five
+paths, two 128x64 for the traceback store and one 256x32 for the patterns.
+At 5 the sorter is the 8-path network less its pad compares, so the size
+grows faster from 4 to 5 than from 5 to 8.
 
 Units and data flow
 -------------------
@@ -417,64 +438,76 @@ die. The core is sized so that the scan netlist's cells, the taps and the
 macros fill 53% of the L-shaped core area, and the outline is frozen from the
 base netlist at RTL freeze.
 
-=====================================  ===================  ==================
+=====================================  ===================  ====================
 figure                                 value                run
-=====================================  ===================  ==================
-die bounding box                       204.98 x 136.62 um   ``r02-l4-trial``
-notch, from its southwest corner       (112.75, 82.08) um   ``r02-l4-trial``
-L-shaped core area                     21,517.5 um2         ``r02-l4-trial``
-scan netlist cells                     8,588.9 um2          ``r02-l4-trial``
-macros                                 2,809.9 um2          ``r02-l4-trial``
-utilization (cells, taps, macros)      53.2%                ``r02-l4-trial``
-=====================================  ===================  ==================
+=====================================  ===================  ====================
+die bounding box                       231.77 x 154.44 um   ``r08-l5-l6-trial``
+notch, from its southwest corner       (127.44, 92.88) um   ``r08-l5-l6-trial``
+L-shaped core area                     27,722.1 um2         ``r08-l5-l6-trial``
+scan netlist cells                     11,479.9 um2         ``r09-l5-freeze``
+macros                                 3,116.3 um2          ``r08-l5-l6-trial``
+utilization (cells, taps, macros)      52.8%                ``r09-l5-freeze``
+=====================================  ===================  ====================
 
-As an example of the derivation: the 11,439 um2 of cells, taps and macros at
-53% need 21,580 um2 of L-core. The L covers 1 - 0.45 x 0.40 = 0.82 of its box,
+As an example of the derivation: the 14,645 um2 of cells, taps and macros at
+53% need 27,633 um2 of L-core. The L covers 1 - 0.45 x 0.40 = 0.82 of its box,
 so a box of height H and width 1.5 H gives 1.23 H^2 of core, and H is about
-132 um before the core margin, the row grid and the taps of a first try are
+150 um before the core margin, the row grid and the taps of a first try are
 taken in; the script iterates to the figures above.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at ``LIST_SIZE`` = 4, and with it the outline, from the
-base netlist of that RTL. The scan netlist's cells (8,588.9 um2), the taps
-(40.2 um2) and the 20 macros (2,809.9 um2) make 11,439.0 um2, which at 53%
-needs 21,583 um2 of L-shaped core. With a die height H, a width of 1.5 H, the
-notch at 45% of the width by 40% of the height and the core 2.16 um inside
-the die, H comes out at 136.6 um. Snapped to two rows (0.54 um) and the
-width to four sites (0.216 um), the frozen outline is:
+The RTL was first frozen at ``LIST_SIZE`` = 4 with an outline of 204.984 x
+136.620 um. The sorter's padding then made every size from 4 to 8 possible,
+and the size rule above chose 5, which reopened the freeze: the outline is
+derived again from the base netlist at 5 (runs ``r08-l5-l6-trial`` and
+``r09-l5-freeze``). The scan netlist's cells (11,479.9 um2), the taps (49.1
+um2) and the 23 macros (3,116.3 um2) make 14,645.3 um2, which at 53% needs
+27,633 um2 of L-shaped core. With a die height H, a width of 1.5 H, the notch
+at 45% of the width by 40% of the height and the core 2.16 um inside the
+die, H comes out at 154.3 um. Snapped to two rows (0.54 um) and the width to
+four sites (0.216 um), the frozen outline is:
 
 ======================================  ===================
 figure                                  value
 ======================================  ===================
-die width                               204.984 um
-die height                              136.620 um
-bounding-box area (``die_area_um2``)    28,004.9 um2
-notch, from its southwest corner        (112.752, 82.080) um
+die width                               231.768 um
+die height                              154.440 um
+bounding-box area (``die_area_um2``)    35,794.2 um2
+notch, from its southwest corner        (127.440, 92.880) um
 notch share of width and height         45.0%, 39.9%
-L-shaped die area                       22,974.6 um2
-L-shaped core area                      21,517.5 um2
-utilization of the base netlist         53.16%
+L-shaped die area                       29,371.8 um2
+L-shaped core area                      27,722.1 um2
+utilization of the base netlist         52.83%
 ======================================  ===================
 
-The floorplan script takes the frozen die height from the flow settings and
-no longer sizes the outline. A later change of the RTL needs a reason from a
-report, a review or a failing test, and leaves the outline as it is.
+The flow settings hold these four figures. The floorplan builds the outline
+from the height and stops if the rest differs, and the floorplan check fails
+a layout whose die or notch differs, until the outline joins the locked
+limits. A later change of the RTL needs a reason from a report, a review or a
+failing test, and leaves the outline as it is.
 
 The lower arm (the full width by 60% of the height) holds the processing
 array, centred on the sorter, because all 16 L candidates meet there and the
 survivors and both crossbars fan back out to every path. The path slices stand
 in pairs of columns back to back (one in R0, one mirrored), so that each
-macro's pin edge faces its own path's f/g and partial-sum logic; the space
-between the pairs is the sorter. The traceback macros stand at the east end
+macro's pin edge faces its own path's f/g and partial-sum logic. Every
+column has a zone of the same width, a pair standing where its two zones
+meet. With an odd count the last column stands alone at the west end of the
+lower arm, mirrored so that its pin edge faces east towards the sorter, and
+its path's logic lies as near the sorter as that of the outer path of a
+pair. The placer puts the sorter in the middle of the zones. The traceback macros stand at the east end
 of the lower arm by the output pins. The upper arm meets the rest only along
 its south side and holds units with narrow interfaces: the LLR buffer at the
 lower end of the notch's vertical edge beside the descriptor and LLR pins, and
 the pattern memory at the northwest corner beside the ring pins. Every macro
 is in R0 or MY, because their pins are on the left edge on M4 and want
-horizontal access. A zone in the middle of the lower arm is held at lower
-density during global placement, for the cells of the final revision.
+horizontal access. A zone in the middle of the path columns, one column zone
+wide, is held at half density during the base's global placement, for the
+cells of a functional change of the routed base. The blockage is made in the
+placement step and removed before legalization, so the floorplan and power
+grid checkpoint that the final revision starts from carries none.
 
 ==========================================  ===========================
 pins                                        edge
