@@ -36,6 +36,23 @@ A watchdog ends a run with an error after 50,000 ``core_clk`` cycles without
 progress or 400,000 cycles in all. A run passes when it ends in
 ``BENCH PASS``.
 
+The case sets are written for one ``LIST_SIZE``, which each set records in
+``list_size.hex``. The bench has no constant of its own for the size. At the
+first load of a run it reads ``ID`` and fails the run unless the ``LIST_SIZE``
+field matches the sets, and it fails a run whose sets disagree with each
+other. A block rebuilt at another size therefore fails every run until the
+sets are written again at that size.
+
+``tb/run_bench.sh`` runs the same twelve runs outside the sign-off tool, with
+two additions. It binds the check ``ingest_guard`` into ``ingest`` (see
+mutant 3 below), which the sign-off build cannot take because its bench must
+not reach into the design. Before the runs it shows that both new checks can
+fail: the guard check must flag one illegal cycle in a small testbench of its
+own, and the ``errors`` run must fail on a copy of its set that claims the
+other size. ``BENCH_LIST_SIZE=N`` builds the top level at another size from a
+copy of ``rtl/polar_dec.sv`` with its default changed, because the bench never
+overrides a parameter.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 18 60
@@ -96,8 +113,32 @@ progress or 400,000 cycles in all. A run passes when it ends in
        release of a core reset swept across a write, against the windows of
        the interface document
 
-The twelve runs took 2.08 s of simulation (445 us of simulated time) in the
-last sign-off run, against a budget of 40 s.
+At ``LIST_SIZE`` = 5, with the sets written again at that size,
+``tb/run_bench.sh`` passed all twelve runs with the guard check bound in. The
+gate column counts the cycles in which ``ingest`` could take beats (see
+mutant 3).
+
+==========================  ======  =====  =====================================
+run                         result  gate   figures
+==========================  ======  =====  =====================================
+``test=workload``           pass    703    ``n512_latency_cycles`` 1949,
+                                           ``n512_interval_cycles`` 1451
+``test=stalls +seed=1``     pass    1651
+``test=stalls +seed=2``     pass    1493
+``test=backpressure``       pass    733
+``test=ring``               pass    505    ``n512_latency_cycles`` 1938
+``test=errors``             pass    339    ``n512_latency_cycles`` 1598
+``test=noise``              pass    959    ``n512_latency_cycles`` 1879
+``test=ties``               pass    923    ``n512_latency_cycles`` 1949
+``test=core_reset``         pass    8030   ``n512_latency_cycles`` 1831
+``test=ring_reset``         pass    289    ``n512_latency_cycles`` 1938
+``test=resets +seed=3``     pass    870    ``n512_latency_cycles`` 1949
+``test=sweep``              pass    579    ``n512_latency_cycles`` 1938
+==========================  ======  =====  =====================================
+
+The runs took 5.0 s of wall time together on a loaded machine. The ``errors``
+run was repeated on the build after the ``LIST_SIZE`` check was added to the
+runner, and passed.
 
 Mutants
 -------
@@ -126,27 +167,50 @@ fires.
 Survivors
 ~~~~~~~~~
 
-Mutant 3, ``rtl/ingest.sv:183``, ``slot_used[1]`` stuck at 0. We consider it
-unreachable. Beats are taken only while no filled slot waits
-(``slot_full`` is 0). The decoder takes the waiting codeword only from its
-idle state, and it has released the slot of the codeword before it by then.
-The slot that the fill pointer names is therefore never in use when beats are
-taken, and the ``slot_used`` term of ``can_take`` never decides anything.
+The slot guard of ``ingest`` (``slot_used[1]`` stuck at 0, mutant 3 of the
+last draw at ``LIST_SIZE`` = 4). We consider it unreachable. Beats are taken
+only while no filled slot waits (``slot_full`` is 0). The decoder takes the
+waiting codeword only from its idle state, and it has released the slot of
+the codeword before it by then. The slot that the fill pointer names is
+therefore never in use when beats are taken, and the ``slot_used`` term of
+``can_take`` never decides anything. ``tb/run_bench.sh`` binds
+``ingest_guard`` into ``ingest`` to check this in every run. It fails the run
+if ``slot_used[fill_slot]`` is set in a cycle where ``desc_full``, ``admit``
+and an empty ``slot_full`` would let beats in, and it counts those cycles so
+that a run which never opens the gate cannot pass for a proof. In the twelve
+runs at ``LIST_SIZE`` = 5 the gate was open in 17,074 cycles (from 289 in
+``ring_reset`` to 8,030 in ``core_reset``, which holds a descriptor waiting
+across each core reset), and the guard was never needed. This is a check over
+the bench's traffic, not a proof.
 
-Mutant 19, ``rtl/dec_core.sv:132``, bit 3 of ``INVALID`` inverted in
-``survivor_valid`` of survivor slot 3. The compare then tests for 4087 in
-place of 4095. This is not only a clock gate: ``psum`` uses the flag as the
-enable of slot 3's partial sums, so a survivor of exactly 4087 in slot 3
-keeps stale partial sums. An invalid survivor that now counts as valid copies
-bits that the next copy overwrites, so that half changes nothing. The other
-half needs a survivor at least 3,579 behind the best path (a leaf adds at most
-508) that is still kept, and whose line later decides the output. With four
-valid paths that means at most one path ahead of it and two behind it, and
-its line must then win through the CRC. We did not find LLRs that do this.
-In 1,200 codewords searched with the model, built with a long frozen run
-before late information leaves, the largest survivor metric at an
-information leaf was 2,913. It stays a survivor and is not shown to be
-equivalent.
+The invalid-metric compare of survivor 3 (bit 3 of ``INVALID`` inverted in
+``survivor_valid`` of slot 3 in ``dec_core``, mutant 19 of the last draw at
+``LIST_SIZE`` = 4). The compare then tests for 4087 in place of 4095. This is
+not only a clock gate: ``psum`` uses the flag as the enable of slot 3's
+partial sums, so a survivor of exactly 4087 in slot 3 keeps stale partial
+sums. An invalid survivor that now counts as valid copies bits that the next
+copy overwrites, so that half changes nothing.
+
+A survivor that far behind is kept only where nothing prunes it, so we built
+the stimulus around that. The pattern has u255 alone in the lower half of an
+N = 512 code, u3 of leaf 117 (or 118), and the last 34 bits. Until that leaf
+only two paths are valid, the frozen upper half pushes one of them thousands
+behind the other, and at the leaf all four candidates survive. A hill climb
+on the model's upper-half LLRs brought survivor 3 to exactly 4087 at that
+leaf, and the model gives 4087 there at every ``LIST_SIZE`` from 4 to 8. The
+two codewords are in ``tests/cases/unit_survivor`` with their generator, and
+``make -C tests/unit/survivor test mutant`` plays them through the
+``dec_core`` unit testbench. The correct RTL passes at ``LIST_SIZE`` 4 and 5.
+A copy of ``dec_core`` with slot 3 compared against 4087 fails at both sizes
+at the next leaf, where the stale partial sums change survivor 3's metric::
+
+    codeword 1: metrics after leaf 118 are fb5f73020000, expected f70f73020000
+
+The top-level bench still cannot see it. In the model the far paths are
+pruned at leaf 119, the first of the 34 information bits, and no path passes
+the CRC, so the status and payload words cannot change. We did not find a
+codeword in which the far path survives to win through the CRC. The sign-off
+draw counts only the top-level bench, so the mutant stays a survivor there.
 
 Mutant 95, ``rtl/traceback.sv:531``, ``push`` stuck at 1 in the queue write.
 We consider it equivalent. Without a push, the extra writes land on entries
