@@ -25,6 +25,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates move to the centre of their registers, so that each gated
+# branch starts where its registers are. Placement leaves them by their
+# enable logic, up to 70 um away, and such a branch came out of routing
+# 20 ps off the tree builder's balance.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  }
+}
+detailed_placement
+
 # Clock trees, estimated on M5 rather than by the kit's average clock wire,
 # unless the tool's hook foretells extraction
 set_wire_rc -clock -layer M5
