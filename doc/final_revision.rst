@@ -1,0 +1,190 @@
+polar_dec final revision
+========================
+
+Final revision
+--------------
+
+The final revision adds distributed CRC pruning to the list decoder. Every
+path carries a 24-bit CRC parity register and a fail flag next to its partial
+sums. Both are copied with the path, by the parent index, in the survivor
+cycle of each information leaf. The PDCCH interleaver places every CRC bit
+after all payload bits it depends on, so a CRC bit can be checked as soon as
+it is decided. A path that fails a check takes part in no further sort, and a
+codeword whose paths have all failed stops at once and returns its status
+alone. On noise this ends most blind-decode candidates long before their last
+leaf, which frees the decoder for the next candidate.
+
+The change is delivered as a patch to the base RTL (``eco/dcrc.patch``), and
+``make dcrc-rtl`` writes the patched RTL to ``build/dcrc/rtl``. It adds one
+unit, ``crc_prune``, and touches ``dec_core``, ``tree_ctrl``, ``traceback``,
+``polar_dec`` and ``ring_node``. The reference model implements the same
+rules with ``decode(..., crc_pruning=True)``.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+No port is added or changed. The pruning is enabled for each codeword by bit
+0 of ``CONTROL``, which is sampled when the descriptor is accepted and
+travels with the codeword, as in the base.
+
+========================  =========================================================
+field                     final revision
+========================  =========================================================
+``ID`` 15:12              revision, reads 1 (0 in the base)
+``CONTROL`` bit 0         CRC pruning enable for the codewords accepted after it
+status bit 10             ``early_stop``: the decode stopped because every path
+                          failed a CRC bit
+========================  =========================================================
+
+With bit 0 clear a codeword is decoded exactly as in the base: the same
+payload and status words, and the same cycles from decode start to the
+status word. ``ID`` reads 0x5044_1501 at ``LIST_SIZE`` = 5.
+
+CRC parity and check
+~~~~~~~~~~~~~~~~~~~~
+
+The check uses the same polynomial form as the traceback's backward pass.
+Bit 23 - k of a 24-bit value stands for p[k]. A payload bit a[i] at frame
+position J = i + 164 - K adds the row x^(163 - J) mod g(x), which is
+x^(24 + A - 1 - i) mod g(x), to the parity of its path. The 24 leading ones
+and the RNTI give one target per codeword, ones(x) x^K mod g(x) XOR the RNTI
+on bits 15 to 0, so that
+
+    expected c[A+k] = bit 23 - k of (parity XOR target)
+
+for k = 0 to 23. For k < 8 the RNTI adds nothing, which is the base's mask
+rule. The parity registers start at 0 at decode start, and the target is
+built from the start value of the base's backward pass in steps of x^8 while
+the pattern is copied.
+
+The frame positions come from a walk over the 164-entry interleaver table,
+four entries a cycle from entry 0 up, which keeps the entries of the frame
+(164 - K and up) in a 12-entry queue. An information leaf takes one entry for
+each of its information bits, u0 first. The walk runs for every codeword,
+enabled or not.
+
+As an example, take A = 12 (K = 36, frame positions 128 to 163). The first
+kept entry is 129 at table entry 60, so the walk needs 16 cycles to find it,
+and the pattern copy before the first leaf takes longer than that.
+
+Survivor cycle
+~~~~~~~~~~~~~~
+
+Nothing is added to the leaf loop. The work is spread over the cycles that
+the leaf spends in the leaf unit and the sorter:
+
+=======================  ============================================================
+cycle                    step
+=======================  ============================================================
+leaf start               frame positions of the leaf's bits taken from the queue
++1                       CRC row of each payload bit and one-hot mask of each CRC bit
++2                       for every path and bit, the expected CRC bit before the leaf,
+                         and which of the leaf's payload bits still change it
+survivor cycle (+9)      parity of each survivor: the parent's parity XOR the rows of
+                         its bits; fail flag: the parent's flag OR a mismatch
+=======================  ============================================================
+
+In the survivor cycle each survivor selects its parent's parity, flag and
+four expected bits with the same one-hot AND-OR select as the partial sums,
+and adds at most three XORs for payload bits that share a leaf with the CRC
+bit they feed. It runs beside the partial-sum copy and the normalization
+subtract, not after them.
+
+A flagged path enters the next information leaf with an invalid metric, so
+the leaf unit gives all 16 of its candidates METRIC_INVALID (4095) at the
+sorter input. That is below the pad key of the sorter, so a flagged path's
+candidate still ranks above a pad. All-frozen leaves keep a flagged path's
+metric, as they do for every path. The check is made on the survivors after
+the sort, never on the candidates before it. A check on the candidates would
+keep a passing child of every path and let almost every noise-only
+candidate pass.
+
+Early stop
+~~~~~~~~~~
+
+In the cycle after the survivor cycle, ``crc_prune`` raises ``stop`` when
+every path 0 to ``LIST_SIZE`` - 1 is flagged or holds METRIC_INVALID. An
+invalid path can never become valid again, and one left unflagged would
+otherwise hold off the stop while every sort saw only invalid candidates.
+
+On ``stop`` the tree controller issues no more operations, drops the leaves
+already in its pipeline, releases the LLR slot if the root's g has not yet
+done so, and closes the codeword in the same cycle in which the last leaf
+would have closed it. A codeword that stops at leaf q therefore leaves the
+decoder exactly when a codeword whose last leaf is q would. The traceback
+treats it like a descriptor error: no backward pass, and one status word, in
+order with the other codewords, with
+
+===============  =======
+field            value
+===============  =======
+``tag``          the descriptor's tag
+``crc_pass``     0
+``error``        0
+``early_stop``   1
+``metric``       0
+===============  =======
+
+and no payload word. ``decode()`` in the model returns ``early_stop`` and
+``stop_leaf``, the leaf index q of the stop, from which the testbench can
+derive the cycle count.
+
+With pruning on, a codeword that runs to its last leaf always has a path that
+passed every check, so its status has ``crc_pass`` set.
+
+What is not changed
+~~~~~~~~~~~~~~~~~~~
+
+The ports, the ring frames, the descriptor, the sorter network, the leaf
+unit, the partial sums, the traceback store format and both backward passes
+are those of the base. The backward pass still computes the CRC of every path
+from its traced bits and picks the winner by the base's rule. The schedule
+and the admission counter are unchanged, and the pruning changes no cycle of
+a codeword with ``CONTROL`` bit 0 clear.
+
+Verification
+~~~~~~~~~~~~
+
+The model's tests of the pruning are in ``model/test_crc_pruning.py``. On 30
+noise-only codewords each at N = 128, 256 and 512, with Es/N0 from -4 to
+2 dB, all 90 stopped early at ``LIST_SIZE`` = 4 and at 5, with no false
+alarm, at several leaves of each length. Good codewords at Es/N0 = 6 dB give
+the base's payload and status words.
+
+The patched RTL was run on the top-level testbench as it stood for
+``LIST_SIZE`` = 5, and so was the base RTL, with the same bench and case
+sets. The base passed all twelve runs.
+
+=====================  ==========================  ===========================================
+run                    patched, enable clear       note
+=====================  ==========================  ===========================================
+workload, stalls (2),  every codeword and status   the only error is the ``ID`` check, which
+backpressure, errors,  as the base, the same run   expects revision 0
+noise, ties, sweep,    length in cycles and the
+core_reset,            same latency figures
+ring_reset
+ring, resets           fail                        these runs write ``CONTROL`` with bit 0 set,
+                                                   and ``basic`` codeword 6, which fails its
+                                                   CRC, then stops early with no payload; the
+                                                   bench expects its payload word and loses
+                                                   step from there
+=====================  ==========================  ===========================================
+
+With pruning enabled, a copy of the bench that writes ``CONTROL`` bit 0
+before loading the patterns and expects no payload word for an early-stopped
+codeword was run against case sets that the model wrote with
+``crc_pruning=True``. It was built with assertions on. The ``workload``,
+``stalls`` (seed 1), ``backpressure``, ``errors`` and ``noise`` runs checked
+173 codewords, all 36 of the ``noise`` run by their early-stop status word,
+with no error but the ``ID`` revision. The ``ties`` set cannot be built with
+pruning on, because its search for a saturated path metric finds none.
+
+The ``dec_core`` unit test passed at ``LIST_SIZE`` 4 and 8 with ``CONTROL``
+bit 0 cleared in a copy of its cases. With its own cases, in which 17 of 30
+codewords have bit 0 set, it fails at the first such codeword, as expected.
+The ``traceback`` unit test passed at every ``LIST_SIZE`` from 4 to 8.
+Verilator's lint is clean at ``LIST_SIZE`` 4, 5 and 8 but for the unused
+signals and parameters of the base.
+
+Not yet done: synthesis and timing of the patched RTL, its cell count, and
+the bench's own comparisons for the final revision.
