@@ -1,7 +1,7 @@
 # Equivalence of the netlists against the RTL (eqcheck), included by the Makefile
 
 # eqcheck refuses paths through the build link, so the folder is resolved
-EQ_DIR     := $(shell readlink -f build)/eqcheck
+EQ_DIR     := $(shell readlink -f build)/eqcheck/$(VARIANT)
 EQ_NETLIST ?= $(RESULTS)/6_final.v
 EQ_THREADS ?= 4
 EQ_WALL    ?= 1800
