@@ -6,9 +6,22 @@
 
 DESIGN     ?= polar_dec
 PYTHON     ?= python3
-BUILD_DIR  ?= build/$(DESIGN)
 THREADS    ?= 8
-RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The final revision (VARIANT=dcrc) is the RTL with eco/dcrc.patch applied,
+# taken through the same flow in a build folder of its own
+VARIANT    ?= base
+ifeq ($(VARIANT),dcrc)
+DESIGN_JSON ?= designs/$(DESIGN)_dcrc.json
+BUILD_DIR   ?= build/$(DESIGN)_dcrc
+CONFIG      ?= signoff/$(DESIGN)_dcrc.toml
+else
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/$(DESIGN)
+CONFIG      ?= signoff/$(DESIGN).toml
+endif
+export FLOW_VARIANT := $(VARIANT)
+RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC   ?= constraints/func.sdc
 SIGNOFF    ?= signoff
 
@@ -123,7 +136,7 @@ check-test: $(RESULTS)/3_3_place_detail.odb
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/3_3_place_detail.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def --out build/signoff_early -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/placed.def --out build/signoff_early_$(VARIANT) -j $(THREADS)
 
 # Checks of the routed database that CI fails on, and their negative test
 check-route: $(RESULTS)/5_2_route_detail.odb
@@ -135,6 +148,7 @@ check-route-test: $(RESULTS)/5_2_route_detail.odb
 	sh tests/cases/check_route/run.sh "$(PNR)"
 
 include tests/tests.mk
+include eco/eco.mk
 
 # Continuous integration: the model, the unit tests, the bench with mutants
 # and coverage, the layout through detailed routing with its checks, and
@@ -142,7 +156,7 @@ include tests/tests.mk
 MODEL_PYTHON ?= build/venv/bin/python
 CI_CHECKS    ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff handoff
+.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc handoff
 ci: ci-model ci-units ci-signoff ci-layout
 
 ci-model:
@@ -151,8 +165,9 @@ ci-model:
 ci-units:
 	$(MAKE) -C tests/unit test
 
-ci-signoff:
+ci-signoff: dcrc-rtl
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/ci_signoff -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml --only lock,design,bench --out build/ci_signoff_dcrc -j $(THREADS)
 
 ci-layout: finish
 	$(MAKE) check-route check-route-test early check check-test equivalence equivalence-test
@@ -175,10 +190,17 @@ handoff: $(RESULTS)/6_final.gds flow/views.tcl
 signoff/$(DESIGN).sources.toml: $(RESULTS)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(RESULTS)/6_final.def $@
 
-# The whole sign-off from a clean build, with our own layout checks
-signoff: gds signoff/$(DESIGN).sources.toml
+# The whole sign-off of both revisions from a clean build, the base first,
+# each with our own layout checks
+signoff: signoff-base signoff-dcrc
+
+signoff-base: gds signoff/$(DESIGN).sources.toml
 	$(MAKE) check-route layout-tests layout-tests-negative equivalence
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
+
+signoff-dcrc: signoff-base dcrc-rtl
+	$(MAKE) VARIANT=dcrc gds check check-route layout-tests equivalence
+	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml --out build/signoff/$(DESIGN)_dcrc -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff_early

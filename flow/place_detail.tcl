@@ -84,7 +84,11 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 set lower_density [density [$core xMin] [$core yMin] [$core xMax] $notch_y]
 set upper_density [density [$core xMin] $notch_y $notch_x [$core yMax]]
-set reserve_density_placed [density {*}$reserve_zone]
+if {$reserve_zone ne ""} {
+  set reserve_figure [format "%.1f%%" [density {*}$reserve_zone]]
+} else {
+  set reserve_figure "none"
+}
 
 # L-core: the die polygon less the margin all round; for any rectilinear
 # outline that is area - perimeter * margin + 4 * margin^2
@@ -104,7 +108,7 @@ set file [open $reports_dir/place_detail_figures.rpt w]
 puts $file [format "placed cells %d (macros and taps aside)" $cells]
 puts $file [format "cell area %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_area $macro_area]
 puts $file [format "L-core %.1f um2, utilization %.2f%%" $core_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-puts $file [format "cell density: lower arm %.1f%%, upper arm %.1f%%, reserve zone %.1f%%" $lower_density $upper_density $reserve_density_placed]
+puts $file [format "cell density: lower arm %.1f%%, upper arm %.1f%%, reserve zone %s" $lower_density $upper_density $reserve_figure]
 puts $file [format "setup WNS %.1f ps, TNS %.1f ps (func, SS)" [worst_slack -max] [total_negative_slack -max]]
 close $file
 

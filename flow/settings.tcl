@@ -81,6 +81,14 @@ set place_density 0.62
 set reserve_density 0.50
 set repair_max_fanout 24
 
+# The final revision starts from the same floorplan and grid with about 8%
+# more cells, so it gets a density of its own and no reserve zone
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "dcrc"} {
+  set place_density 0.66
+  set reserve_density ""
+  set target_utilization 0.57
+}
+
 # Clock tree. The register skew target is clock_max_skew at both corners
 # on the extracted layout. The tree builder gets a tighter bound, because it
 # spends its bound on skew that helps timing, and routing adds about 20 ps.

@@ -4,7 +4,7 @@
 .PHONY: layout-tests layout-tests-negative scan-test scan-test-negative reset-test reset-test-negative \
         targets targets-negative clock-tree clock-tree-negative vt-share vt-share-negative
 
-TARGETS_DIR  := build/targets
+TARGETS_DIR  := build/targets/$(VARIANT)
 LAYOUT_STAGE ?= 6_final
 
 layout-tests: scan-test reset-test targets
