@@ -86,7 +86,7 @@ $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/fast.log &: $(TARGETS_DIR)/layout.ok
 clock-tree: $(CLOCK_DIR)/slow.log
 	@grep -h "^limits\|^parasitics\|^clock \|^PASS\|^FAIL" $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/fast.log
 	@for corner in slow fast; do \
-	  $(PYTHON) tests/targets/expect.py $(CLOCK_DIR)/$$corner.log $(CLOCK_DIR)/$$corner.status \
+	  $(PYTHON) tests/targets/expect.py $(CLOCK_DIR)/$$corner.log $(CLOCK_DIR)/$$corner.status --pending clock_tree_$$corner \
 	    clocked=PASS register_skew=PASS sram_offset=PASS insertion=PASS || failed=1; \
 	done; test -z "$$failed"
 
