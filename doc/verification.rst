@@ -146,7 +146,7 @@ Mutants
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic, and a mutant is caught when a run fails or hangs. Mutants that change
 only a RAM's idle pins, unused reads or the order of words are set aside and
-redrawn. The last run gave:
+redrawn. The last completed run, at ``LIST_SIZE`` = 4, gave:
 
 =====================  ======  ======  =====  =========
 draw                   caught  total   bar    survivors
@@ -259,8 +259,14 @@ lower in the other 36.
 What is not checked
 -------------------
 
-* The mutant survivors above. Mutants 3, 95 and 108 are argued by hand, not
-  proved, and no stimulus was found for mutant 19.
+* The mutant survivors above. Mutants 95 and 108 are argued by hand, not
+  proved. Mutant 3 is argued by hand and checked over the traffic of
+  ``tb/run_bench.sh``. Mutant 19 is reached and caught in the ``dec_core``
+  unit test, but no top-level stimulus was found for it.
+* The sign-off mutant and coverage checks have not been repeated at
+  ``LIST_SIZE`` = 5. A run was started on the committed bench and sets, but
+  it had not finished when this was written, so the tables above are those of
+  ``LIST_SIZE`` = 4.
 * The ``dense`` and ``strong`` sets have no codeword that passes the CRC, so
   they test the winner choice only by metric.
 * Scan mode and ``scan_en`` are held at 0 in every run.
