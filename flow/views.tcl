@@ -24,6 +24,8 @@ set_propagated_clock [all_clocks]
 
 # The kit has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$::env(DESIGN_TOP).$corner.spef
+read_spef $out_dir/$::env(DESIGN_TOP).$corner.spef
 write_timing_model $out_dir/$::env(DESIGN_TOP).$corner.lib
 if {$corner eq "slow"} {
   write_spef $out_dir/$::env(DESIGN_TOP).spef

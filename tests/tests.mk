@@ -78,7 +78,7 @@ targets-negative: clock-tree-negative vt-share-negative
 $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/fast.log &: $(TARGETS_DIR)/layout.ok
 	mkdir -p $(CLOCK_DIR)
 	for corner in slow fast; do \
-	  ( $(TARGETS_ENV) TARGETS_DEF=$(LAYOUT_DEF) TARGETS_CORNER=$$corner \
+	  ( $(TARGETS_ENV) TARGETS_DEF=$(LAYOUT_DEF) TARGETS_CORNER=$$corner TARGETS_SPEF=$(abspath $(CLOCK_DIR))/$$corner.spef \
 	    $(OPENROAD) -no_init -exit -threads 2 tests/targets/clock_tree.tcl > $(CLOCK_DIR)/$$corner.log 2>&1; \
 	    echo $$? > $(CLOCK_DIR)/$$corner.status ) & \
 	done; wait
@@ -86,14 +86,14 @@ $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/fast.log &: $(TARGETS_DIR)/layout.ok
 clock-tree: $(CLOCK_DIR)/slow.log
 	@grep -h "^limits\|^parasitics\|^clock \|^PASS\|^FAIL" $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/fast.log
 	@for corner in slow fast; do \
-	  $(PYTHON) tests/targets/expect.py $(CLOCK_DIR)/$$corner.log $(CLOCK_DIR)/$$corner.status --pending clock_tree_$$corner \
+	  $(PYTHON) tests/targets/expect.py $(CLOCK_DIR)/$$corner.log $(CLOCK_DIR)/$$corner.status --pending clock_tree_$(VARIANT)_$$corner \
 	    clocked=PASS register_skew=PASS sram_offset=PASS insertion=PASS || failed=1; \
 	done; test -z "$$failed"
 
 # The slow corner again, with every limit 1 ps inside what it measured
 clock-tree-negative: $(CLOCK_DIR)/slow.log
 	limits="$$($(PYTHON) tests/targets/clock_limits.py tighten $(CLOCK_DIR)/slow.log)" && echo "tightened: $$limits" && \
-	$(TARGETS_ENV) TARGETS_DEF=$(LAYOUT_DEF) TARGETS_CORNER=slow TARGETS_LIMITS="$$limits" \
+	$(TARGETS_ENV) TARGETS_DEF=$(LAYOUT_DEF) TARGETS_CORNER=slow TARGETS_SPEF=$(abspath $(CLOCK_DIR))/tight.spef TARGETS_LIMITS="$$limits" \
 	  $(OPENROAD) -no_init -exit -threads 4 tests/targets/clock_tree.tcl > $(CLOCK_DIR)/tight.log 2>&1; \
 	echo $$? > $(CLOCK_DIR)/tight.status
 	$(PYTHON) tests/targets/clock_limits.py expect $(CLOCK_DIR)/slow.log $(CLOCK_DIR)/tight.log $(CLOCK_DIR)/tight.status

@@ -62,6 +62,13 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # Timing sees the extracted wires only once they come back as a SPEF
+  set spef [file join [file dirname $def] clock_tree_$corner.spef]
+  if {[info exists ::env(TARGETS_SPEF)]} {
+    set spef $::env(TARGETS_SPEF)
+  }
+  write_spef $spef
+  read_spef $spef
   puts "parasitics $corner: extracted from the routed wires"
 } else {
   source $rc_script
