@@ -20,6 +20,7 @@ r07-signoff-pass    whole sign-off   +24.3 ps        0      +7.8 ps       10    
 r08-l5-l6-trial     placement        +38.8 ps flow   0      --            --        --   11,942 um2
 r09-l5-freeze       floorplan        --              --     --            --        --   --
 r10-clock-estimates routing          +21.4 ps flow   0      +9.2 ps flow  --        0    --
+r11-clock-wires     routing          --              --     --            --        0    --
 ==================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and

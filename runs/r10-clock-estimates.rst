@@ -1,6 +1,13 @@
 r10-clock-estimates: clock trees at LIST_SIZE 5
 ===============================================
 
+Correction: every clock-tree figure in this record was measured by a
+``make clock-tree`` that timed the clock without its wires. The check
+extracted the routed wires but never gave them to the timer (run
+``r11-clock-wires``), so the figures below compare cell delays only. The
+decisions of this run (the estimate hook, the bound of 20 ps) stand on those
+figures and were not measured again one by one.
+
 The first layout at 5 routed with no router violation and met setup and hold
 in sign-off's timing, but missed two of our clock-tree targets on the
 extracted layout (``make clock-tree``):
