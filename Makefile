@@ -173,10 +173,11 @@ ci-layout: finish
 	$(MAKE) check-route check-route-test early check check-test equivalence equivalence-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack --out build/ci_slack -j $(THREADS)
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
-# Each corner's Liberty is written in a session of its own, so that no other
-# corner's delays leak into it.
-HANDOFF := build/handoff
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC,
+# in build/handoff/base or build/handoff/dcrc. Each corner's Liberty is
+# written in a session of its own, so that no other corner's delays leak
+# into it.
+HANDOFF := build/handoff/$(VARIANT)
 handoff: $(RESULTS)/6_final.gds flow/views.tcl
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \

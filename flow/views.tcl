@@ -24,11 +24,10 @@ set_propagated_clock [all_clocks]
 
 # The kit has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$::env(DESIGN_TOP).$corner.spef
-read_spef $out_dir/$::env(DESIGN_TOP).$corner.spef
+write_spef $out_dir/$::env(DESIGN_TOP).spef
+read_spef $out_dir/$::env(DESIGN_TOP).spef
 write_timing_model $out_dir/$::env(DESIGN_TOP).$corner.lib
 if {$corner eq "slow"} {
-  write_spef $out_dir/$::env(DESIGN_TOP).spef
   write_abstract_lef $out_dir/$::env(DESIGN_TOP).lef
   write_verilog $out_dir/$::env(DESIGN_TOP).v
   write_sdc $out_dir/$::env(DESIGN_TOP).sdc
