@@ -3,7 +3,7 @@ ROOT := $(abspath ../..)
 
 .PHONY: test cases clean lint lint-negative negative
 
-UNITS := leaf_unit sorter fg_unit dec_core ingest traceback ring
+UNITS := leaf_unit sorter fg_unit dec_core survivor ingest traceback ring
 
 test: lint
 	for unit in $(UNITS); do $(MAKE) -C $$unit test || exit 1; done
