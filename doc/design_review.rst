@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan against the requirements added cases D1 to
-D5. The table keeps each finding, the fix taken into the plan and the
+D5. The change to any list size from 4 to 8 and the absorption of the final
+revision were reviewed in the same way against the design as built at list
+size 4, which added C1 to C4. The table keeps each finding, the fix taken into the plan and the
 specification, and the test or run that covers it. A row whose test is not yet
 written says so.
 
@@ -166,3 +168,44 @@ Findings
        only after every accepted codeword naming it has returned status.
      - bench run ``ring`` (rewrite after the last status, and a decode start
        during a load)
+   * - C1
+     - At ``LIST_SIZE`` 5 the network is built for 8 paths. With path 4 holding
+       metrics 0, 1, 2, 3, 5, 6, 7, 8 and paths 0 to 3 holding 10 to 17,
+       keeping wires 0 to 4 after the last select gives 8, 7, 6, 5, 3 and
+       loses the best path. The model shares the network, so the bench
+       cannot see it.
+     - serious
+     - With L below the power of two, survivor i is the smaller of ascending
+       wire i and descending wire P - L + i, which keeps exactly the best L.
+     - the model's check of the best L against all 16 L candidates, with no
+       network (15,400 inputs); the sorter unit test at every size from 4 to
+       8 with every best candidate in the paired-with-pads lists and in their
+       mirror (``make -C tests/unit/sorter test``), whose negative run fails a
+       sorter with the fixed select at 5, 6 and 7
+   * - C2
+     - The base bench sets ``CONTROL`` bit 0 in its ring and reset runs. In the
+       final revision such a codeword that fails its CRC stops early, so a
+       comparison with the base fails for a reason that is no fault.
+     - medium
+     - For the comparison the bench holds bit 0 clear in every write and in
+       its read-back model; a run of the final revision alone changes it
+       between codewords. A codeword keeps the enable sampled at its
+       descriptor.
+     - the final revision's bench runs (``doc/verification.rst``)
+   * - C3
+     - The reserve blockage was made by the floorplan stage, so a final
+       revision placed from the floorplan checkpoint kept it, and its extra
+       cells would spill into the upper arm.
+     - medium
+     - The blockage is made in the base's global placement and removed before
+       legalization; the final revision has its own density (0.66) and none.
+     - the final revision's placement: 58.0% of the L-core, lower arm 52.6%,
+       upper arm 50.2%, no reserve zone (``r12-final-revision``)
+   * - C4
+     - The plan's macro area was that of eight paths and the outline that of
+       four, so keeping the freeze would run the base at about 61%.
+     - minor
+     - A change of ``LIST_SIZE`` reopens the freeze and the outline is derived
+       again from the new base netlist.
+     - ``r09-l5-freeze``: 231.768 x 154.440 um at 52.83%, held by the
+       floorplan check
