@@ -1,0 +1,403 @@
+polar_dec integration
+=====================
+
+polar_dec is a hard block of the modem, built flat in ASAP7 at ``LIST_SIZE``
+= 5: about 85,000 placed cells and 23 SRAM macros (five 32x46 for the LLR
+buffer, three 32x46 for each of the five paths, two 128x64 for the traceback
+store and one 256x32 for the frozen patterns). It comes in two revisions,
+the base and the final revision ``dcrc`` with distributed CRC pruning. Both
+are placed by the same floorplan on the same outline, with the same pins,
+macros and power grid, so one slot in the parent takes either of them. The
+function at the ports is defined in the polar_dec interface, and the pruning
+in the polar_dec final revision.
+
+Revisions
+---------
+
+No port differs between the revisions. Software sees the difference in
+three register fields.
+
+====================  ==========================================  ==========================================
+item                  base                                        final revision (``dcrc``)
+====================  ==========================================  ==========================================
+ports, outline, pins  as below                                    identical to the base
+``ID`` (0x000)        0x5044_0501, revision field 15:12 = 0       0x5044_1501, revision field 15:12 = 1
+``CONTROL`` bit 0     reserved, stored and read back, sampled     CRC pruning enable, sampled with each
+                      with each descriptor, without effect        descriptor
+status bit 10         0                                           ``early_stop``
+====================  ==========================================  ==========================================
+
+The base ships without the enable because the false-alarm conformance run of
+the pruning at system level is still pending. Until that run is done,
+software treats ``CONTROL`` bit 0 as reserved and writes it as 0. With bit 0
+clear the final revision decodes exactly as the base, with the same payload
+and status words in the same cycles, so it can replace the base with no
+change to software.
+
+A codeword keeps the enable that was sampled when its descriptor was
+accepted. A ``CONTROL`` write reaches the core through the ring's write queue,
+so it applies to the descriptors accepted after it has landed, and a change
+never affects a codeword already in flight.
+
+With the enable set, a codeword whose paths have all failed a CRC bit stops
+early and returns one status word with ``early_stop`` = 1, ``crc_pass`` = 0,
+``error`` = 0 and a metric of 0, with no payload word before it. The consumer
+on ``out``/``sts`` must therefore accept a status word without payload, as it
+already does for a descriptor error (polar_dec final revision, Early stop).
+
+Outline
+-------
+
+The die is an L. The northeast corner of its bounding box, 45% of the width
+by 40% of the height, is left to the rate-recovery block. The core sits
+2.16 um inside the die edges.
+
+===================================  ===========================================
+figure                               value
+===================================  ===========================================
+bounding box                         231.768 x 154.440 um
+die polygon, in um                   (0, 0), (0, 154.440), (127.440, 154.440),
+                                     (127.440, 92.880), (231.768, 92.880),
+                                     (231.768, 0)
+notch corner                         (127.440, 92.880) um
+L-shaped die area                    29,371.8 um2
+L-shaped core area                   27,722.1 um2
+===================================  ===========================================
+
+The outline is frozen in the flow settings, and the floorplan check fails a
+layout whose die or notch differs. The final revision's layout came out with
+the base's outline, pin sides and macro orientations (run
+``r12-final-revision``), and its sign-off configuration compares its pins and
+outline with those of the base layout.
+
+Pins
+----
+
+Every signal pin is a 0.192 x 0.024 um rectangle on M4 (vertical edges) or
+M5 (south edge), on a routing track. Each group is spread evenly over a
+stretch of its edge and then snapped to the tracks, so the step between
+neighbours alternates between two values. The coordinates below are the pin
+centres in the routed DEF of the base at ``LIST_SIZE`` = 5. The final
+revision places its pins with the same script on the same outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 6 30 24
+
+   * - interface
+     - pins
+     - edge and layer
+     - step (um)
+     - order
+     - first to last centre (um)
+   * - descriptor and LLRs
+     - 164
+     - notch, vertical edge, M4
+     - 0.336 or 0.384
+     - south to north: ``llr_ready``, ``llr_valid``, ``llr_data[0]`` to
+       ``[95]``, ``desc_ready``, ``desc_valid``, ``desc_data[0]`` to ``[63]``
+     - x 127.248, y 94.995 to 152.259
+   * - core clock and reset
+     - 2
+     - south, at the elbow, M5
+     - 1.920
+     - ``core_rst_n``, then ``core_clk`` below the notch corner
+     - y 0.096, x 125.520 and 127.440
+   * - status and payload
+     - 69
+     - south, M5
+     - 1.200 or 1.248
+     - west to east: ``sts_ready``, ``sts_valid``, ``sts_data[0]`` to
+       ``[31]``, ``out_ready``, ``out_valid``, ``out_last``, ``out_data[0]``
+       to ``[31]``
+     - y 0.096, x 129.360 to 212.880
+   * - ring
+     - 36
+     - west, upper arm, M4
+     - 0.384 or 0.432
+     - south to north: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``
+     - x 0.096, y 94.995 to 108.675
+   * - scan
+     - 34
+     - west, lower arm, M4
+     - 2.640 or 2.688
+     - south to north: ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and
+       ``scan_out[i]`` for i = 0 to 15
+     - x 0.096, y 2.115 to 90.675
+
+The notch pins face the rate-recovery block, with the LLR pins at the lower
+end beside the LLR buffer. They stand 0.096 um back from the notch edge
+(their east end at x = 127.344), because the router treats the notch as a
+wide obstruction and needs that gap for the spacing to wide metal. The
+parent's wires to them must cross that gap. The payload and status pins run
+east from the elbow towards the traceback store, and the ring pins sit below
+the pattern memory in the northwest corner.
+
+The supply pins are the M9 straps of the grid, 1.6 um wide at a pitch of
+9.72 um, each VSS strap 4.0 um west of a VDD strap. Every strap starts at
+y = 2.151 um. The straps west of the notch run the full height of the die,
+and the others end at y = 91.880 um, the top of the lower arm.
+
+=====  ======  =====================  ======================  ======================
+net    straps  centres, x (um)        lower arm only          full height
+=====  ======  =====================  ======================  ======================
+VDD    23      10.160 to 224.000      11, x 126.800 and up    12, up to y 152.289
+VSS    23      6.160 to 220.000       10, x 132.520 and up    13, up to y 152.760
+=====  ======  =====================  ======================  ======================
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous to each other. Every crossing between them
+is inside the block, through two-stage synchronizers, so the parent must
+neither time nor balance ``core_clk`` against ``ring_clk``.
+
+==============  ===================  ==========  =================================  =========================
+clock           function mode        shift mode  uncertainty (setup, hold)          derate (cells and nets)
+==============  ===================  ==========  =================================  =========================
+``core_clk``    909 ps (1.1 GHz)     10 ns       30 ps, 8 ps                        5% either way
+``ring_clk``    5 ns (200 MHz)       10 ns       30 ps, 8 ps                        5% either way
+==============  ===================  ==========  =================================  =========================
+
+``core_clk`` is timed at the slow corner (SS, 0.63 V, 100 C), where it must
+reach 1.1 GHz. Each clock has one balanced tree inside the block. On the
+extracted layouts (runs ``r11-clock-wires`` and ``r12-final-revision``):
+
+================================  ===========  ==============  ===========
+``core_clk``                      base         final revision  our target
+================================  ===========  ==============  ===========
+insertion delay, SS               284.3 ps     267.0 ps        303 ps
+register skew, SS                 35.4 ps      14.9 ps         30 ps
+register skew, FF                 27.9 ps      18.6 ps         30 ps
+================================  ===========  ==============  ===========
+
+The base's skew at SS misses our target, and in both revisions the SRAM
+clock pins lead the register mean by more than our window at the fast
+corner. These misses stand open with their figures. Sign-off's setup and
+hold, which time the same trees, pass (``r11-clock-wires``).
+
+Both resets are active low and may be asserted asynchronously. Each is
+released through a two-stage synchronizer in its own domain, so the parent
+needs no synchronizer of its own. Inside the block the path from each reset
+pin to its synchronizer's clear is bounded by 909 ps, with no hold check.
+The rules that software and the parent must keep (polar_dec interface,
+Resets) are:
+
+* A reset must be held low for at least 40 ns, which is 44 ``core_clk`` and 8
+  ``ring_clk`` cycles.
+* Every valid and ready output of a domain is 0 from the assertion of its
+  reset until after the first rising edge that follows the synchronized
+  release.
+* The first ring flit after a ring reset may arrive at the third rising
+  ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master must send no
+  frame while any station on the ring is in reset.
+* The data outputs (``out_data``, ``sts_data``, ``ring_out_data``) are not
+  reset, so they are unknown after power-up until their first word.
+
+A reset of one domain alone is safe, because the write queue and the status
+handshake are held at both ends until both domains are out of reset.
+
+=================  ===========================================================================
+reset              effect
+=================  ===========================================================================
+``core_rst_n``     drops every codeword in flight and clears the patterns' valid bits, the
+                   core copy of ``CONTROL`` and the status counter. Ring writes that arrive
+                   meanwhile are dropped and set the dropped bit of ``STATUS``. The ring keeps
+                   forwarding frames and answering reads.
+``ring_rst_n``     clears the ring station, the ring-side ``CONTROL``, the dropped bit and the
+                   queue, so queued writes are lost. The decoder keeps running with its
+                   patterns and its copy of ``CONTROL``.
+=================  ===========================================================================
+
+After a core reset, software must load the patterns and ``CONTROL`` again
+before it sends descriptors that need them. For the final revision this
+includes the pruning enable.
+
+Port budgets and timing views
+-----------------------------
+
+The locked limits of the specification give each interface a share of the
+clock period outside the block. An input delay is the time the parent takes
+from its clock edge to the pin, and an output delay the time it needs from
+the pin to its capturing register. Sign-off checks these budgets in both
+modes. They are referred to the mean clock arrival at the block's
+registers, not to the clock pin, so the parent should balance its own
+registers on these interfaces against that mean, which lies one insertion
+delay (above) after the pin.
+
+======================================  ============  ===================  ===================  ========
+ports                                   clock         input delay          output delay         load
+                                                      (min, max)           (min, max)
+======================================  ============  ===================  ===================  ========
+``desc_*``, ``llr_*``                   core_clk      0, 360 ps            0, 360 ps            3 fF
+``out_*``, ``sts_*``                    core_clk      0, 450 ps            0, 450 ps            10 fF
+``ring_in_*``, ``ring_out_*``           ring_clk      0, 2.5 ns            0, 2.5 ns            5 fF
+``scan_in``, ``scan_out``, chains 0-14  core_clk      0, 450 ps            0, 450 ps            5 fF
+``scan_in[15]``, ``scan_out[15]``       ring_clk      0, 2.5 ns            0, 2.5 ns            5 fF
+every port, shift mode                  both, 10 ns   0, 5 ns              0, 5 ns              5 fF
+                                                                                                (10 fF on
+                                                                                                ``out_*``,
+                                                                                                ``sts_*``)
+======================================  ============  ===================  ===================  ========
+
+The limits leave the scan ports without a budget in function mode, so the
+sign-off configuration gives the core chains the payload ports' budget and
+chain 15 the ring's. Sign-off drives every input from a
+``BUFx4_ASAP7_75t_R``. The reset pins have no budget, only the bound above.
+
+Every port meets a register first, so no port arc of the block passes
+through an SRAM:
+
+=========================================  ================================================================
+ports                                      inside the block
+=========================================  ================================================================
+``desc_valid``, ``desc_data[37:0]``        descriptor register, loaded on a transfer (``desc_data[63:38]``
+                                           is not read)
+``llr_valid``, ``llr_data``                beat register, loaded on a transfer
+``desc_ready``, ``llr_ready``              register, then an AND with the synchronized core reset
+``out_valid``, ``sts_valid``               register, then an AND with the synchronized core reset
+``out_data``, ``out_last``, ``sts_data``   register
+``out_ready``, ``sts_ready``               the port registers and the payload skid register only
+``ring_in_valid``, ``ring_in_data``        header decode into the outgoing flit register and the write
+                                           registers of the ring station
+``ring_out_valid``                         register, then an AND with the synchronized ring reset
+``ring_out_data``                          register
+``core_rst_n``, ``ring_rst_n``             clear of the two stages of the reset synchronizer
+``scan_in[i]``, ``scan_out[i]``            scan input of the first flop of chain i, output of its last
+                                           flop through a buffer
+``scan_en``                                scan enable of every scan flop, test enable of every clock gate
+``scan_mode``                              the outputs of both reset synchronizers
+=========================================  ================================================================
+
+``make handoff`` writes the views of the base into ``build/handoff/base``,
+and ``make handoff VARIANT=dcrc`` those of the final revision into
+``build/handoff/dcrc``. The file names are the same for both revisions.
+
+=======================  ================================================  =======================
+file                     contents                                          corner
+=======================  ================================================  =======================
+``polar_dec.gds``        layout with the cells merged in, the SRAMs as     --
+                         their LEF outlines and pins, since the kit has
+                         no layout for them
+``polar_dec.lef``        abstract with outline, pins and obstructions      --
+``polar_dec.v``          routed netlist with the scan chains               --
+``polar_dec.spef``       parasitics extracted from the routed layout       both, because the kit
+                                                                           has one set of
+                                                                           extraction rules
+``polar_dec.sdc``        the function-mode constraints as the views read   --
+                         them, with the port delays written against an
+                         internal register clock pin
+``polar_dec.slow.lib``   timing model                                      SS, 0.63 V, 100 C
+``polar_dec.fast.lib``   timing model                                      FF, 0.77 V, 0 C
+=======================  ================================================  =======================
+
+Each Liberty view is written in a session of its own, so that no other
+corner's delays leak into it. The session reads the function-mode SDC with
+``set_driving_cell`` removed, because a driving cell would count into every
+arc of the model and the parent gives its own drivers. It times the
+propagated clocks with the extracted parasitics read back. The SRAMs have
+one typical view, which serves both corners (see below). The LEF's size is
+the bounding box. In the hand-off of the ``LIST_SIZE`` = 4 layout its
+obstructions left the notch free. The shift-mode constraints are not part of
+the hand-off, and the parent's test timing takes them from
+``constraints/shift.sdc``. No hand-off of the ``LIST_SIZE`` = 5 layouts has
+been written yet.
+
+The last whole sign-off recorded is ``r07-signoff-pass`` at ``LIST_SIZE`` =
+4: setup slack +24.3 ps at SS, hold slack +7.8 ps at FF, and all 42 slack
+items, the port budgets of both modes among them, passed. At 5 the flow's
+own estimates after global routing are +10.5 ps setup and +8.6 ps hold for
+the base, and +12.2 ps and +7.6 ps for the final revision
+(``r12-final-revision``). No whole sign-off at 5 has been recorded for
+either revision.
+
+Power and supply
+----------------
+
+==========  ===========================  ==========================================
+layer       shape                        use
+==========  ===========================  ==========================================
+M1, M2      0.018 um rails on every row  cell supply
+M5          0.12 um at 6.48 um           mesh, with 0.12 um at 1.44 um over the
+                                         SRAMs tied to their M4 stripes
+M6          0.288 um at 3.24 um          mesh
+M7          0.544 um at 6.48 um          straps
+M8          1.6 um at 9.72 um            straps
+M9          1.6 um at 9.72 um            straps, the block's supply pins
+==========  ===========================  ==========================================
+
+Signals stay on M1 to M7, so M8 and M9 carry only the supply. The drop
+analysis feeds each M9 strap at the points where the parent grid lands, one
+every 20 um starting 10 um from the strap's south end (y = 12.151, 32.151
+and so on), never along the whole strap. On the base layout at 5,
+``flow/power_sources.py`` gives 4 points on each lower-arm strap and 8 on
+each full-height strap, 140 for VDD and 144 for VSS. The parent grid must
+reach every strap at least at these points, or the drop figures do not hold.
+
+Static IR drop must stay within 3% of the supply on each rail. The
+specification fixes the SRAM power as 1.2 mW for each 32x46 macro, 2.5 mW
+for each 128x64 and 2.0 mW for the 256x32, which at 5 makes 20 x 1.2 + 2 x
+2.5 + 2.0 = 31.0 mW. Sign-off's power adds the SRAMs' own Liberty power on
+top of these figures, about 6 mW for a 32x46 register file, so each SRAM
+draws some 9 mA.
+
+===========================  ==========================  ================================
+figure                       ``LIST_SIZE`` = 4           ``LIST_SIZE`` = 5, both revisions
+                             (``r07-signoff-pass``)
+===========================  ==========================  ================================
+power at the workload        149.63 mW (estimate),       not yet measured
+                             139.7 mW of it SRAM power
+static IR drop, worst rail   2.67% (estimate)            not yet measured
+feed points, VDD and VSS     113 and 117                 140 and 144 (base layout)
+===========================  ==========================  ================================
+
+Scan
+----
+
+The flow swaps every flip-flop for a scan flop and stitches 16 chains by
+location: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. No
+chain crosses between the clocks. In shift mode ``scan_mode`` = 1 holds both
+synchronized resets released and ``scan_en`` = 1 opens every clock gate, and
+both clocks run at 100 MHz. In function mode both are 0. The four flops of
+the two reset synchronizers have an asynchronous clear, which no ASAP7 scan
+flop has, so they stay out of the chains.
+
+The ASAP7 scan flop has only an inverted output, and each flop drives the
+next one's scan input from it, so every chain inverts many times. The shift
+test traces each chain in the layout netlist and counts its inversions,
+buffers and inverters included. A pattern generator must take each chain's
+parity from the netlist in the same way, since the chains differ in length.
+In the layout each ``scan_out`` is driven by the last flop of its chain, so
+it toggles in function mode, where the RTL ties it to 0.
+
+=========================  ============================  ============================
+chains                     flops each, base at 5         clock
+=========================  ============================  ============================
+0, 1, 3 to 6, 8 to 11,     735                           ``core_clk``
+13, 14
+2, 7, 12                   734                           ``core_clk``
+15                         507                           ``ring_clk``
+total                      11,529                        both
+=========================  ============================  ============================
+
+These lengths are those of the base layout's scan report. The final
+revision has 12,115 registers against the base's 11,533 (``r12-final-revision``),
+and its chain lengths have not been recorded. Only shift has been
+simulated: at ``LIST_SIZE`` = 4 every chain shifted through 8,934 flops in
+690 cycles (``r07-signoff-pass``). The shift test has not yet been
+recorded at 5, and no capture pattern has been run.
+
+What rests on the SRAMs' typical views
+--------------------------------------
+
+The kit gives each SRAM one typical Liberty view (0.7 V, 25 C), which serves
+both the slow and the fast corner. The constraints derate the SRAMs' own
+delays by 10% either way, against 5% for the cells. The following figures
+therefore are estimates and are marked so wherever they appear:
+
+* the slack of every path into or out of an SRAM, at both corners, and the
+  SRAM arcs inside the hand-off Liberty views
+* the power at the workload, most of which is SRAM power
+* the static IR drop, which rests on that power
