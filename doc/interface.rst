@@ -155,8 +155,9 @@ address          name           type  contents
 0x100 to 0x1FF   ``PATTERN``    WO    word w of pattern p at 0x100 + 16p + w; reads return 0
 ===============  =============  ====  ================================================================
 
-Other addresses read 0 and ignore writes. ``ID`` reads 0x5044_0401 at
-``LIST_SIZE`` = 4, the size the block is built at.
+Other addresses read 0 and ignore writes. ``ID`` reads 0x5044_0501 at
+``LIST_SIZE`` = 5, the size the block is built at; the final revision reads
+0x5044_1501 (revision 1).
 
 A pattern is 16 words. Bit j of word w is bit 32w + j of the pattern, which is
 1 when u[32w + j] carries information. A write to any word of pattern p
