@@ -169,7 +169,8 @@ Writes to ``CONTROL`` and ``PATTERN`` reach the decoder through an 8-entry
 first-in first-out queue that drains one entry a cycle, so back-to-back write
 frames at the full ring rate (one every 3 ``ring_clk`` cycles) are never lost.
 ``CONTROL`` is sampled when a descriptor is accepted and applies to that
-codeword. ``STATUS`` and ``PAT_VALID`` are copies of core-side state that are
+codeword, which keeps that value whatever a later ``CONTROL`` write or ring
+reset does. ``STATUS`` and ``PAT_VALID`` are copies of core-side state that are
 refreshed about every 10 ``ring_clk`` cycles, so a read can lag a change by
 that much.
 
