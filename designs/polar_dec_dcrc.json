@@ -74,18 +74,18 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=errors",
-      "+test=noise",
-      "+test=ties",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets +seed=3",
-      "+test=sweep"
+      "+test=workload +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=stalls +seed=1 +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=stalls +seed=2 +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=backpressure +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=ring +revision=1 +pruning=clear,set +compare_cycles +extra=race",
+      "+test=errors +revision=1 +pruning=clear,set +compare_cycles +extra=switch",
+      "+test=noise +revision=1 +pruning=clear,set +compare_cycles +extra=blind",
+      "+test=ties +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=core_reset +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=ring_reset +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=resets +seed=3 +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=sweep +revision=1 +pruning=clear,set +compare_cycles"
     ]
   },
   "spec": "doc/spec.rst",

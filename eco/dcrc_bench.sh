@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the testbench on the RTL of a file list and run every bench entry of design.json.
+# Build the testbench on the RTL of a file list and run the bench entries of designs/polar_dec_dcrc.json.
 # Usage: dcrc_bench.sh FILE_LIST BUILD_DIR [RUN_NAME_PART...]
 set -eu
 
@@ -7,21 +7,72 @@ files=$1
 build=$2
 shift 2
 python=${PYTHON:-python3}
+design=designs/polar_dec_dcrc.json
 mkdir -p "$build"
 
 field() {
-  "$python" -c "import json, sys; d = json.load(open('design.json')); print('\n'.join(eval(sys.argv[1])))" "$1"
+  "$python" -c "import json, sys; d = json.load(open('$design')); print('\n'.join(eval(sys.argv[1])))" "$1"
 }
 
 period=$(field '[str(d["clocks"][0]["period_ns"])]')
 bench_files=$(field 'd["bench"]["files"]')
 
+# committed sets against the generator
+"$python" model/gen_cases.py --dcrc --check
+
+# The bench's main process compiles to one very large function, which takes
+# over 20 minutes at the default optimization and about a minute at -O0.
 echo "building in $build/obj"
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --top-module polar_dec_tb -Mdir "$build/obj" \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -f "$files" macros/*.v tests/models/ICGx1_ASAP7_75t_R.v $bench_files \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+# run PLUSARGS LOG: 0 when the run ends in BENCH PASS and nothing else failed
+run() {
+  status=0
+  # shellcheck disable=SC2086
+  "$build/obj/Vpolar_dec_tb" $1 "+period_ns=$period" > "$2" 2>&1 || status=$?
+  last=$(grep -v '^- ' "$2" | tail -1 || true)
+  [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$2"
+}
+
+# must_fail NAME PLUSARGS MESSAGE: the run must fail, with MESSAGE in its log
+must_fail() {
+  if run "$2" "$build/$1.log" || ! grep -q "$3" "$build/$1.log"; then
+    echo "negative test $1 did not fail with \"$3\", see $build/$1.log"
+    exit 1
+  fi
+  echo "negative test $1: failed as it must"
+}
+
+# The checks of the final revision's runs must fail on bad inputs.
+rm -rf "$build/bad"
+mkdir -p "$build/bad"
+cp -r tests/cases/errors tests/cases/dcrc_errors tests/cases/dcrc_cycles \
+  tests/cases/dcrc_blind tests/cases/dcrc_blind_clear "$build/bad/"
+awk '/^[0-9a-f]/ && ++n == 3 { $0 = substr($0, 1, 23) (substr($0, 24, 1) == "0" ? "1" : "0") } { print }' \
+  tests/cases/dcrc_cycles/errors_1.hex > "$build/bad/dcrc_cycles/errors_1.hex"
+must_fail cycle_count "+test=errors +revision=1 +pruning=clear +compare_cycles +cases=$build/bad" "cycles of codeword id 1"
+must_fail revision "+test=errors +revision=0 +pruning=clear +cases=$build/bad" "ID reads 5044"
+"$python" - "$build/bad/dcrc_blind" <<'PY'
+import sys
+folder = sys.argv[1]
+codes = [int(line, 16) & 0x3FFF for line in open(f"{folder}/desc.hex").read().split()]
+lines = open(f"{folder}/stop.hex").read().split()
+stops = [i for i, line in enumerate(lines) if line != "ffff"]
+# two stops of one code at different leaves swap their leaf numbers
+for i in stops:
+    for j in stops:
+        if codes[i] == codes[j] and lines[i] != lines[j]:
+            lines[i], lines[j] = lines[j], lines[i]
+            open(f"{folder}/stop.hex", "w").write("".join(line + "\n" for line in lines))
+            sys.exit(0)
+sys.exit("no two stops of one code to swap")
+PY
+must_fail stop_order "+test=blind +revision=1 +pruning=set +cases=$build/bad" "stops at leaf"
 
 failed=0
 field 'd["bench"]["plusargs"]' > "$build/runs.txt"
@@ -35,16 +86,13 @@ while read -r plusargs; do
     [ $selected = 1 ] || continue
   fi
   log="$build/$name.log"
-  status=0
-  # shellcheck disable=SC2086
-  "$build/obj/Vpolar_dec_tb" $plusargs "+period_ns=$period" > "$log" 2>&1 || status=$?
-  last=$(grep -v '^- ' "$log" | tail -1 || true)
   verdict=PASS
-  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+  if ! run "$plusargs" "$log"; then
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf "%-28s %s\n" "$name" "$verdict"
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
+  printf "%-44s %s  %s\n" "$(echo "$name" | sed 's/,revision=1,pruning=clear,set,compare_cycles//')" "$verdict" "$figures"
   if [ $verdict = FAIL ]; then
     grep -m 5 -e '^ERROR' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /' || true
   fi

@@ -3,7 +3,7 @@
 DCRC_DIR   := build/dcrc
 DCRC_FILES := eco/dcrc.f
 
-.PHONY: dcrc-rtl dcrc-lint dcrc-bench dcrc-patch-test
+.PHONY: dcrc-rtl dcrc-lint dcrc-bench dcrc-cycles dcrc-patch-test
 
 dcrc-rtl:
 	rm -rf $(DCRC_DIR)/rtl
@@ -21,9 +21,14 @@ dcrc-lint: dcrc-rtl
 	    -f $(DCRC_FILES) macros/*.v tests/models/ICGx1_ASAP7_75t_R.v || exit 1; \
 	done
 
-# The top-level testbench on the patched RTL, built as tb/run_bench.sh builds it
+# The final revision's bench runs, after negative tests of their own checks
 dcrc-bench: dcrc-rtl
-	sh eco/dcrc_bench.sh $(DCRC_FILES) $(DCRC_DIR)/bench
+	PYTHON=$(PYTHON) sh eco/dcrc_bench.sh $(DCRC_FILES) $(DCRC_DIR)/bench
+
+# The base RTL's cycle counts that the final revision's runs compare against,
+# written again after a change to the base RTL or the bench
+dcrc-cycles:
+	BENCH_BUILD=$(DCRC_DIR)/base_cycles PYTHON=$(PYTHON) bash tb/base_cycles.sh
 
 # A patch with a hunk that matches nothing must stop dcrc-rtl
 dcrc-patch-test:

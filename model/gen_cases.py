@@ -2,8 +2,10 @@
 """Write the polar_dec testbench case sets into tests/cases/<set>/."""
 
 import argparse
+import filecmp
 import re
 import sys
+import tempfile
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -35,8 +37,9 @@ class Codeword:
 
 
 class CaseSet:
-    def __init__(self, list_size):
+    def __init__(self, list_size, crc_pruning=False):
         self.list_size = list_size
+        self.crc_pruning = crc_pruning
         self.patterns = [None] * pm.PATTERN_SLOTS
         self.loaded = [False] * pm.PATTERN_SLOTS
         self.codes = {}
@@ -73,7 +76,8 @@ class CaseSet:
 
     def expected(self):
         slots = [p if loaded else None for p, loaded in zip(self.patterns, self.loaded)]
-        return [pm.decode(cw.desc, cw.llrs, slots, self.list_size) for cw in self.codewords]
+        return [pm.decode(cw.desc, cw.llrs, slots, self.list_size, crc_pruning=self.crc_pruning)
+                for cw in self.codewords]
 
     def write(self, directory, verbose=False):
         results = self.expected()
@@ -105,12 +109,16 @@ class CaseSet:
             "count.hex": [f"{c:08x}" for c in counts],
             "list_size.hex": [f"{self.list_size:x}"],
         }
+        # leaf of each early stop, ffff where the decode ran to its last leaf
+        if self.crc_pruning:
+            files["stop.hex"] = [f"{r.stop_leaf:04x}" if r.early_stop else "ffff" for r in results]
         for name, lines in files.items():
             (directory / name).write_text("".join(line + "\n" for line in lines))
 
         passed = sum(r.crc_pass for r in results)
         errors = sum(r.error for r in results)
-        print(f"{directory.name}: {counts[0]} codewords ({passed} pass, {errors} errors), "
+        stopped = f", {sum(r.early_stop for r in results)} early stops" if self.crc_pruning else ""
+        print(f"{directory.name}: {counts[0]} codewords ({passed} pass, {errors} errors{stopped}), "
               f"{counts[1]} beats, {counts[2]} payload words")
         if verbose:
             for i, (cw, r) in enumerate(zip(self.codewords, results)):
@@ -189,7 +197,7 @@ def coded_bits(rng, cases, slot, n, a_len):
 # sets
 
 def build_basic(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     snr = snr_picker(args, "3")
     plan = [(128, 12), (512, 140), (256, 32), (128, 33), (512, 63), (256, 140),
             (512, 12), (256, 64), (128, 104), (512, 96), (256, 100), (512, 129)]
@@ -220,14 +228,14 @@ def add_mixed(cases, rng, count, n_list, a_low, a_high, snr):
 
 
 def build_mixed(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     low, high = a_range(args, "12:140")
     add_mixed(cases, rng, args.count or 40, lengths(args), low, high, snr_picker(args, "0:6"))
     return cases
 
 
 def build_sustained(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     snr = snr_picker(args, "4")
     for _ in range(args.count or 16):
         cases.add_coded(rng, 512, 140, snr(rng, 512, 140))
@@ -236,7 +244,7 @@ def build_sustained(args, rng):
 
 
 def build_noise(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     low, high = a_range(args, "12:140")
     snr = snr_picker(args, "0", per_bit=False)
     n_list = lengths(args)
@@ -252,7 +260,7 @@ def build_noise(args, rng):
 
 
 def build_errors(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     snr = snr_picker(args, "5")
 
     # Out-of-range A values get a pattern whose count equals A + 24, so only the range check rejects them.
@@ -333,7 +341,7 @@ def pass_tie_llrs(rng, cases, n, a_len, tries):
 
 
 def build_ties(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
 
     def add_llrs(n, a_len, llrs, note):
         slot = cases.slot_for(n, a_len + pm.CRC_W)
@@ -399,7 +407,7 @@ def build_ties(args, rng):
 
 
 def build_dense(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     low, high = a_range(args, "60:140")
     snr = snr_picker(args, "-4:0", per_bit=False)
     for slot, n, a_len in leaf_codes(cases, rng, args.count or 24, lengths(args, (512, 512, 256)), low, high):
@@ -412,7 +420,7 @@ def build_dense(args, rng):
 
 
 def build_strong(args, rng):
-    cases = CaseSet(args.list_size)
+    cases = CaseSet(args.list_size, args.crc_pruning)
     low, high = a_range(args, "60:140")
     for slot, n, a_len in leaf_codes(cases, rng, args.count or 24, lengths(args, (512, 512, 256)), low, high):
         desc, codeword = coded_bits(rng, cases, slot, n, a_len)
@@ -420,6 +428,24 @@ def build_strong(args, rng):
         erased = float(rng.uniform(0.0, 0.3))
         llrs = np.where((codeword == 1) ^ (rng.random(n) < flipped), -31, 31) * (rng.random(n) >= erased)
         cases.add(desc, llrs, f"N={n} A={a_len} leaf pattern +-31, {flipped:.0%} flipped, {erased:.0%} erased")
+    return cases
+
+
+def build_blind(args, rng):
+    """Blind-decode candidates on 12 codes: noise alone (tag bit 7 set), then real DCIs at 6 dB."""
+    cases = CaseSet(args.list_size, args.crc_pruning)
+    sizes = {128: (12, 40, 64, 80), 256: (12, 40, 64, 140), 512: (12, 40, 64, 140)}
+    noise = snr_picker(args, "-4:2", per_bit=False)
+    for i in range(args.count or 36):
+        n = ALL_LENGTHS[i % 3]
+        a_len = sizes[n][int(rng.integers(0, 4))]
+        slot = cases.slot_for(n, a_len + pm.CRC_W)
+        es_n0 = noise(rng, n, a_len)
+        desc = pm.Descriptor(LENGTH_CODES[n], slot, a_len, int(rng.integers(0, 1 << 16)), 0x80 | i)
+        cases.add(desc, pm.noise_llrs(n, es_n0, rng), f"noise N={n} A={a_len} Es/N0={es_n0:.2f}")
+    for i in range(12):
+        n, a_len = ALL_LENGTHS[i % 3], sizes[ALL_LENGTHS[i % 3]][i // 3]
+        cases.add_coded(rng, n, a_len, pm.es_n0_from_eb_n0(6.0, a_len, n), tag=i)
     return cases
 
 
@@ -432,6 +458,7 @@ BUILDERS = {
     "ties": (build_ties, 6),
     "dense": (build_dense, 7),
     "strong": (build_strong, 8),
+    "blind": (build_blind, 9),
 }
 
 # the sets kept in tests/cases, as written by --all
@@ -445,6 +472,12 @@ STANDARD_SETS = {
     "dense": ["dense"],
     "strong": ["strong"],
 }
+
+
+# the final revision's sets, as written by --dcrc: the same stimulus, expected with CONTROL bit 0 set
+DCRC_SETS = {f"dcrc_{name}": [name, "--name", f"dcrc_{name}", "--crc-pruning"] for name in STANDARD_SETS}
+DCRC_SETS["dcrc_blind"] = ["blind", "--name", "dcrc_blind", "--crc-pruning"]
+DCRC_SETS["dcrc_blind_clear"] = ["blind", "--name", "dcrc_blind_clear"]
 
 
 def parse_args(argv=None):
@@ -462,13 +495,22 @@ def parse_args(argv=None):
     snr.add_argument("--es-n0", help="Es/N0 in dB, a value or a range LO:HI (--es-n0=-1:5 when negative)")
     parser.add_argument("--list-size", type=int, default=rtl_list_size(), choices=pm.LIST_SIZES,
                         help="LIST_SIZE of the expected outputs (default: the default of rtl/polar_dec.sv)")
+    parser.add_argument("--crc-pruning", action="store_true",
+                        help="expected outputs of the final revision with CONTROL bit 0 set, and stop.hex")
+    parser.add_argument("--dcrc", action="store_true", help="write every set of the final revision")
+    parser.add_argument("--check", action="store_true",
+                        help="with --all or --dcrc, write into a scratch folder and compare with --out")
     parser.add_argument("--verbose", action="store_true", help="print one line per codeword")
     args = parser.parse_args(argv)
 
-    if args.all and (args.sets or args.name):
-        parser.error("--all takes no set names")
-    if not args.all and not args.sets:
-        parser.error("name a set or give --all")
+    if args.all and args.dcrc:
+        parser.error("give --all or --dcrc, not both")
+    if (args.all or args.dcrc) and (args.sets or args.name):
+        parser.error("--all and --dcrc take no set names")
+    if args.check and not (args.all or args.dcrc):
+        parser.error("--check needs --all or --dcrc")
+    if not (args.all or args.dcrc) and not args.sets:
+        parser.error("name a set or give --all or --dcrc")
     unknown = [name for name in args.sets if name not in BUILDERS]
     if unknown:
         parser.error(f"unknown set {', '.join(unknown)}")
@@ -477,10 +519,33 @@ def parse_args(argv=None):
     return args
 
 
+def check_sets(args, names):
+    """Write the sets into a scratch folder and list the files that differ from --out."""
+    with tempfile.TemporaryDirectory() as scratch:
+        main(["--all" if args.all else "--dcrc", "--out", scratch, "--list-size", str(args.list_size)])
+        stale = []
+        for name in names:
+            committed, fresh = args.out / name, Path(scratch) / name
+            if not committed.is_dir():
+                stale.append(f"{name}/ missing")
+                continue
+            files = sorted({p.name for p in committed.iterdir()} | {p.name for p in fresh.iterdir()})
+            _, mismatch, errors = filecmp.cmpfiles(committed, fresh, files, shallow=False)
+            stale += [f"{name}/{f}" for f in mismatch + errors]
+    if stale:
+        print("differ from the generator: " + " ".join(stale))
+        sys.exit(1)
+    print(f"{len(names)} sets match the generator")
+
+
 def main(argv=None):
     args = parse_args(argv)
-    if args.all:
-        for standard in STANDARD_SETS.values():
+    if args.all or args.dcrc:
+        sets = STANDARD_SETS if args.all else DCRC_SETS
+        if args.check:
+            check_sets(args, list(sets))
+            return
+        for standard in sets.values():
             main(standard + ["--out", str(args.out), "--list-size", str(args.list_size)]
                  + (["--verbose"] if args.verbose else []))
         return

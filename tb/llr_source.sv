@@ -15,6 +15,7 @@ module llr_source (
   int desc_gap_percent = 0;
   int llr_gap_percent = 0;
   bit hold_beats = 1'b0;
+  bit hold_descriptors = 1'b0;
   bit junk = 1'b0;
 
   // work queues
@@ -29,6 +30,7 @@ module llr_source (
   int     descriptors_taken = 0;
   int     beats_taken = 0;
   longint desc_taken_cycle[int];
+  int     accepted_ids[$];
   longint last_beat_cycle[int];
   int     errors = 0;
 
@@ -81,6 +83,7 @@ module llr_source (
       else if (desc_queue.size() != 0) begin
         desc_taken[desc_ids[0]] = 1'b1;
         desc_taken_cycle[desc_ids[0]] = cycle;
+        accepted_ids.push_back(desc_ids[0]);
         void'(desc_queue.pop_front());
         void'(desc_ids.pop_front());
         descriptors_taken++;
@@ -118,7 +121,7 @@ module llr_source (
 
     // an offer stands until it is taken
     if (!desc_valid || desc_done) begin
-      if (rst_n && desc_queue.size() != 0 && !gap(desc_gap_percent)) begin
+      if (rst_n && !hold_descriptors && desc_queue.size() != 0 && !gap(desc_gap_percent)) begin
         desc_valid = 1'b1;
         desc_data = desc_queue[0];
       end else begin

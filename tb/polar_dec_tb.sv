@@ -16,6 +16,11 @@ module polar_dec_tb;
   localparam logic [9:0] ADDRESS_PAT_VALID = 10'h003;
   localparam logic [9:0] ADDRESS_PATTERN = 10'h100;
 
+  // CONTROL bit 0 in a pass: as the base bench writes it, always clear, or set
+  localparam int MODE_BASE = 0;
+  localparam int MODE_CLEAR = 1;
+  localparam int MODE_SET = 2;
+
   // clocks
   real    core_period_ns;
   real    ring_period_ns;
@@ -131,12 +136,21 @@ module polar_dec_tb;
   int     workload_last_id = -1;
   bit     done = 1'b0;
 
+  // final revision
+  int     revision = 0;
+  int     mode = MODE_BASE;
+  string  pass_modes[$];
+  string  extra_tests[$];
+  bit     print_cycles = 1'b0;
+  bit     compare_cycles = 1'b0;
+
   // case set
   string       cases_root;
   int          list_size = 0;
   bit          size_checked = 1'b0;
   logic [3:0]  size_memory [0:0];
   logic [95:0] set_tag;
+  string       set_files[7] = '{"count.hex", "list_size.hex", "desc.hex", "llr.hex", "sts.hex", "stop.hex", "out.hex"};
   logic [31:0] count_memory [0:2];
   logic [15:0] loaded_memory [0:0];
   logic [31:0] pattern_memory [0:255];
@@ -152,6 +166,17 @@ module polar_dec_tb;
   int          beat_offset [MAX_CODEWORDS];
   int          word_offset [MAX_CODEWORDS];
   int          word_total [MAX_CODEWORDS];
+
+  // the same set expected with CONTROL bit 0 set
+  bit          set_on_loaded = 1'b0;
+  logic [63:0] desc_on_memory [0:MAX_CODEWORDS-1];
+  logic [95:0] llr_on_memory [0:MAX_BEATS-1];
+  logic [31:0] out_on_memory [0:MAX_WORDS-1];
+  logic        last_on_memory [0:MAX_WORDS-1];
+  logic [31:0] sts_on_memory [0:MAX_CODEWORDS-1];
+  logic [15:0] stop_memory [0:MAX_CODEWORDS-1];
+  int          word_offset_on [MAX_CODEWORDS];
+  int          word_total_on [MAX_CODEWORDS];
 
   // pattern valid bits as the bench expects the block to hold them
   logic [15:0] valid_model = '0;
@@ -201,7 +226,18 @@ module polar_dec_tb;
       #((t - now_ps()) * 1ps);
   endtask
 
+  function automatic void split_list(input string text, ref string items[$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
+    string text;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.909;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
@@ -212,6 +248,14 @@ module polar_dec_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = "tests/cases";
+    if (!$value$plusargs("revision=%d", revision))
+      revision = 0;
+    if ($value$plusargs("pruning=%s", text))
+      split_list(text, pass_modes);
+    if ($value$plusargs("extra=%s", text))
+      split_list(text, extra_tests);
+    print_cycles = $test$plusargs("print_cycles");
+    compare_cycles = $test$plusargs("compare_cycles");
     void'($urandom(seed));
     core_period_ps = longint'(core_period_ns * 1000.0);
     ring_period_ps = longint'(ring_period_ns * 1000.0);
@@ -331,7 +375,7 @@ module polar_dec_tb;
     return 0;
   endfunction
 
-  task automatic load_set(input string name);
+  task automatic load_set(input string name, input string on_name = "");
     string directory = {cases_root, "/", name, "/"};
     int    beats = 0;
     int    words = 0;
@@ -378,8 +422,8 @@ module polar_dec_tb;
       read_register(ADDRESS_ID, value);
       checks++;
       if (value !== id_value())
-        fail($sformatf("ID reads %h (LIST_SIZE %0d), the case sets are written for LIST_SIZE %0d",
-                       value, value[11:8], list_size));
+        fail($sformatf("ID reads %h, expected %h: revision %0d, and the case sets are written for LIST_SIZE %0d",
+                       value, id_value(), revision, list_size));
     end
 
     // offsets, and the set against the interface rules
@@ -406,7 +450,83 @@ module polar_dec_tb;
                      name, beats, words, beat_count, word_count));
     note($sformatf("set %s: %0d codewords, %0d beats, %0d payload words, patterns %h, LIST_SIZE %0d",
                    name, codeword_count, beat_count, word_count, set_loaded, list_size));
+
+    set_on_loaded = 1'b0;
+    if (mode != MODE_BASE)
+      load_on_set(on_name == "" ? {"dcrc_", name} : on_name);
   endtask
+
+  // The set with CONTROL bit 0 set must hold the same stimulus.
+  task automatic load_on_set(input string name);
+    string       directory = {cases_root, "/", name, "/"};
+    logic [31:0] counts [0:2];
+    logic [3:0]  size [0:0];
+    int          words = 0;
+    int          file;
+
+    foreach (set_files[i]) begin
+      file = $fopen({directory, set_files[i]}, "r");
+      if (file == 0) begin
+        fail($sformatf("set %s: cannot read %s", name, set_files[i]));
+        finish_run();
+      end
+      $fclose(file);
+    end
+    counts[0] = 0;
+    counts[1] = 0;
+    counts[2] = 0;
+    $readmemh({directory, "count.hex"}, counts);
+    size[0] = '0;
+    $readmemh({directory, "list_size.hex"}, size);
+    if (int'(counts[0]) != codeword_count || int'(counts[1]) != beat_count || counts[2] > MAX_WORDS) begin
+      fail($sformatf("set %s: counts %0d %0d %0d against %0d codewords and %0d beats", name,
+                     counts[0], counts[1], counts[2], codeword_count, beat_count));
+      finish_run();
+    end
+    if (int'(size[0]) != list_size)
+      fail($sformatf("set %s is written for LIST_SIZE %0d, the sets before it for %0d", name, size[0], list_size));
+    $readmemh({directory, "desc.hex"}, desc_on_memory, 0, codeword_count - 1);
+    $readmemh({directory, "llr.hex"}, llr_on_memory, 0, beat_count - 1);
+    $readmemh({directory, "sts.hex"}, sts_on_memory, 0, codeword_count - 1);
+    $readmemh({directory, "stop.hex"}, stop_memory, 0, codeword_count - 1);
+    if (counts[2] > 0) begin
+      $readmemh({directory, "out.hex"}, out_on_memory, 0, int'(counts[2]) - 1);
+      $readmemh({directory, "last.hex"}, last_on_memory, 0, int'(counts[2]) - 1);
+    end
+    for (int b = 0; b < beat_count; b++)
+      if (llr_on_memory[b] !== llr_memory[b]) begin
+        fail($sformatf("set %s: LLR beat %0d differs from the set with the enable clear", name, b));
+        break;
+      end
+
+    for (int i = 0; i < codeword_count; i++) begin
+      logic [31:0] status = sts_on_memory[i];
+      bit          early = status[10];
+      if (desc_on_memory[i] !== desc_memory[i])
+        fail($sformatf("set %s #%0d: descriptor %h, %h with the enable clear", name, i, desc_on_memory[i], desc_memory[i]));
+      if (status[9] != sts_memory[i][9] || status[7:0] != sts_memory[i][7:0])
+        fail($sformatf("set %s #%0d: status %h against %h with the enable clear", name, i, status, sts_memory[i]));
+      if (early && (status[8] || status[9] || status[31:16] != 16'd0))
+        fail($sformatf("set %s #%0d: early stop with status %h", name, i, status));
+      if (early != (stop_memory[i] != 16'hffff))
+        fail($sformatf("set %s #%0d: stop leaf %h against status %h", name, i, stop_memory[i], status));
+      word_offset_on[i] = words;
+      word_total_on[i] = early ? 0 : word_total[i];
+      words += word_total_on[i];
+      for (int w = 0; w < word_total_on[i]; w++)
+        if (word_offset_on[i] + w < int'(counts[2]) && last_on_memory[word_offset_on[i] + w] != (w == word_total_on[i] - 1))
+          fail($sformatf("set %s #%0d: last.hex flag of word %0d", name, i, w));
+    end
+    if (words != int'(counts[2]))
+      fail($sformatf("set %s: %0d words by the status words, count.hex gives %0d", name, words, counts[2]));
+    set_on_loaded = 1'b1;
+    note($sformatf("set %s: %0d payload words with CONTROL bit 0 set", name, counts[2]));
+  endtask
+
+  // payload words that the tests count on, by the enable of the pass
+  function automatic int words_expected(input int index);
+    return mode == MODE_SET ? word_total_on[index] : word_total[index];
+  endfunction
 
   // Queues codeword index of the set. With unloaded set, the block holds no
   // valid pattern for it, so only an error status is expected.
@@ -430,6 +550,20 @@ module polar_dec_tb;
         e.last[w] = last_memory[word_offset[index] + w];
       end
       e.status = sts_memory[index];
+    end
+    e.words_on = e.words;
+    e.last_on = e.last;
+    e.payload_on = e.payload;
+    e.status_on = e.status;
+    if (set_on_loaded && !unloaded) begin
+      e.words_on = 3'(word_total_on[index]);
+      e.last_on = '0;
+      e.payload_on = '0;
+      for (int w = 0; w < word_total_on[index]; w++) begin
+        e.payload_on[w] = out_on_memory[word_offset_on[index] + w];
+        e.last_on[w] = last_on_memory[word_offset_on[index] + w];
+      end
+      e.status_on = sts_on_memory[index];
     end
     if (e.n512)
       n512_id[next_id] = 1'b1;
@@ -474,7 +608,7 @@ module polar_dec_tb;
   endtask
 
   function automatic logic [31:0] id_value();
-    return {16'h5044, 4'h0, 4'(list_size), 8'h01};
+    return {16'h5044, 4'(revision), 4'(list_size), 8'h01};
   endfunction
 
   function automatic logic [31:0] status_value(input bit busy);
@@ -509,6 +643,8 @@ module polar_dec_tb;
 
   // Loads the patterns of mask, clears the others, and waits until PAT_VALID shows it.
   task automatic load_patterns(input logic [15:0] mask, input int gap_percent = 0, input int foreign_percent = 0);
+    if (mode == MODE_SET)
+      write_control(32'h0000_0001);
     u_ring.gap_percent = gap_percent;
     for (int p = 0; p < 16; p++) begin
       if (mask[p])
@@ -600,17 +736,16 @@ module polar_dec_tb;
 
   // figures and verdict
 
-  task automatic finish_run();
+  // latency and interval of the 512-LLR codewords queued as ids first to last - 1
+  task automatic report_figures(input int first, input int last, input string prefix);
     int      max_latency = -1;
     int      worst_id = -1;
     int      measured = 0;
-    int      total_errors;
     longint  latency;
     real     interval = 0.0;
 
-    done = 1'b1;
     foreach (n512_id[id])
-      if (u_source.last_beat_cycle.exists(id) && u_checker.status_cycle.exists(id)) begin
+      if (id >= first && id < last && u_source.last_beat_cycle.exists(id) && u_checker.status_cycle.exists(id)) begin
         latency = u_checker.status_cycle[id] - u_source.last_beat_cycle[id];
         measured++;
         if (latency > max_latency) begin
@@ -622,25 +757,30 @@ module polar_dec_tb;
       if (measured == 0)
         fail("no 512-LLR codeword was measured");
       else begin
-        $display("FIGURE n512_latency_cycles %0d", max_latency);
+        $display("FIGURE %sn512_latency_cycles %0d", prefix, max_latency);
         if (max_latency > LATENCY_LIMIT)
           fail($sformatf("512-LLR latency %0d cycles exceeds %0d: codeword id %0d, descriptor taken at cycle %0d, last beat at %0d, status at %0d",
                          max_latency, LATENCY_LIMIT, worst_id, u_source.desc_taken_cycle[worst_id],
                          u_source.last_beat_cycle[worst_id], u_checker.status_cycle[worst_id]));
       end
     end
-    if (workload_last_id > workload_first_id) begin
+    if (workload_last_id > workload_first_id && workload_first_id >= first && workload_last_id < last) begin
       if (!u_checker.status_cycle.exists(workload_first_id) || !u_checker.status_cycle.exists(workload_last_id))
         fail("the back-to-back 512-LLR segment did not finish");
       else begin
         interval = real'(u_checker.status_cycle[workload_last_id] - u_checker.status_cycle[workload_first_id])
                    / real'(workload_last_id - workload_first_id);
-        $display("FIGURE n512_interval_cycles %0d", int'(interval + 0.5));
+        $display("FIGURE %sn512_interval_cycles %0d", prefix, int'(interval + 0.5));
         if (interval > real'(LATENCY_LIMIT))
           fail($sformatf("512-LLR interval %0.1f cycles exceeds %0d", interval, LATENCY_LIMIT));
       end
     end
+  endtask
 
+  task automatic finish_run();
+    int total_errors;
+
+    done = 1'b1;
     if (u_checker.pending.size() != 0)
       fail($sformatf("%0d codewords never finished", u_checker.pending.size()));
     if (u_checker.codewords_checked == 0)
@@ -665,13 +805,8 @@ module polar_dec_tb;
 
   // main
 
-  initial begin
-    longint reset_ps;
-    $timeformat(-9, 3, " ns", 0);
-    #2ps;
-    reset_ps = test_name == "resets" ? RESET_MIN_PS : RESET_MIN_PS + longint'($urandom_range(40000));
-    start_up(reset_ps);
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":     test_workload();
       "stalls":       test_stalls();
       "backpressure": test_backpressure();
@@ -689,13 +824,56 @@ module polar_dec_tb;
       "ring_reset":   test_ring_reset();
       "resets":       test_resets();
       "sweep":        test_sweep();
-      default:        fail({"unknown test ", test_name});
+      "blind":        test_blind();
+      "switch":       test_switch();
+      "race":         test_race();
+      default:        fail({"unknown test ", name});
     endcase
     u_ring.drain();
     quiet(500);
+  endtask
+
+  task automatic set_mode(input string name);
+    if (name == "clear")
+      mode = MODE_CLEAR;
+    else if (name == "set")
+      mode = MODE_SET;
+    else begin
+      fail({"unknown pruning mode ", name});
+      finish_run();
+    end
+    u_checker.need_enable = mode == MODE_SET;
+  endtask
+
+  initial begin
+    longint reset_ps;
+    int     first_id;
+    $timeformat(-9, 3, " ns", 0);
+    #2ps;
+    cycle_limit *= (pass_modes.size() > 1 ? pass_modes.size() : 1) + extra_tests.size();
+    reset_ps = test_name == "resets" ? RESET_MIN_PS : RESET_MIN_PS + longint'($urandom_range(40000));
+    start_up(reset_ps);
+    if (pass_modes.size() == 0) begin
+      run_test(test_name);
+      report_figures(0, next_id, "");
+    end
+    foreach (pass_modes[p]) begin
+      if (p > 0)
+        restart();
+      set_mode(pass_modes[p]);
+      first_id = next_id;
+      run_test(test_name);
+      report_figures(first_id, next_id, mode == MODE_SET ? "dcrc_" : "");
+      if (p == 0)
+        cycle_records(next_id);
+    end
+    foreach (extra_tests[t]) begin
+      restart();
+      set_mode("set");
+      run_test(extra_tests[t]);
+    end
     finish_run();
   end
-
 
   // register checks that allow for the lag of the ring-side copies
 
@@ -743,7 +921,7 @@ module polar_dec_tb;
   function automatic int find_codeword(input int length, input int min_words);
     for (int i = 0; i < codeword_count; i++)
       if ((length < 0 || int'(desc_memory[i][1:0]) == length) && error_kind(i, set_loaded) == 0
-          && word_total[i] >= min_words)
+          && words_expected(i) >= min_words)
         return i;
     return -1;
   endfunction
@@ -850,7 +1028,7 @@ module polar_dec_tb;
     // payload held
     // The first codeword has three words or more, so the formatter is still
     // sending words while the next one comes out of the traceback.
-    while (short_ones.size() != 0 && word_total[short_ones[0]] < 3) begin
+    while (short_ones.size() != 0 && words_expected(short_ones[0]) < 3) begin
       short_ones.push_back(short_ones[0]);
       void'(short_ones.pop_front());
       rotations++;
@@ -898,8 +1076,8 @@ module polar_dec_tb;
   bit stop_stream = 1'b0;
   bit stream_running = 1'b0;
 
-  task automatic check_control(input logic [31:0] written, input string when);
-    check_register({"CONTROL ", when}, ADDRESS_CONTROL, {31'd0, written[0]});
+  task automatic check_control(input string when);
+    check_register({"CONTROL ", when}, ADDRESS_CONTROL, {31'd0, control_model[0]});
   endtask
 
   task automatic test_ring();
@@ -916,7 +1094,7 @@ module polar_dec_tb;
 
     // registers after reset
     check_register("ID", ADDRESS_ID, id_value());
-    check_control('0, "after reset");
+    check_control("after reset");
     check_status_idle("after reset");
     check_register("PAT_VALID after reset", ADDRESS_PAT_VALID, '0);
     check_register("PATTERN word 0 of pattern 0", ADDRESS_PATTERN, '0);
@@ -938,7 +1116,7 @@ module polar_dec_tb;
     u_ring.drain();
     settle();
     check_register("ID after a write", ADDRESS_ID, id_value());
-    check_control('0, "after writes elsewhere");
+    check_control("after writes elsewhere");
     check_status_idle("after writes elsewhere");
     check_register("PAT_VALID after writes elsewhere", ADDRESS_PAT_VALID, '0);
     check_register("address 004 after a write", 10'h004, '0);
@@ -955,7 +1133,7 @@ module polar_dec_tb;
     for (int k = 0; k < 24; k++)
       foreign_frame();
     u_ring.drain();
-    check_control('0, "after frames for other stations");
+    check_control("after frames for other stations");
 
     // two groups of patterns, by codeword
     for (int i = 0; i < codeword_count / 2; i++)
@@ -982,10 +1160,10 @@ module polar_dec_tb;
               foreign_frame();
             end
           control = {$urandom(), 1'b0} | {31'd0, ~control[0]};
-          u_ring.write(ADDRESS_CONTROL, control);
+          write_control(control);
           read_register(ADDRESS_CONTROL, value);
           checks++;
-          if (value !== {31'd0, control[0]})
+          if (value !== {31'd0, control_model[0]})
             fail($sformatf("CONTROL reads %h after a write of %h", value, control));
           read_register(ADDRESS_PATTERN + 10'($urandom_range(255)), value);
           checks++;
@@ -1003,7 +1181,7 @@ module polar_dec_tb;
     settle();
     valid_model = group_a | group_b;
     check_register("PAT_VALID after the stream", ADDRESS_PAT_VALID, {16'h0000, valid_model});
-    check_control(control, "after the stream");
+    check_control("after the stream");
     for (int i = 0; i < codeword_count; i++)
       if (!group_a[pattern_of(i)])
         queue_codeword(i);
@@ -1050,12 +1228,12 @@ module polar_dec_tb;
     wait_checked();
     settle();
     check_status_idle("after the run");
-    u_ring.write(ADDRESS_CONTROL, 32'hffff_ffff);
+    write_control(32'hffff_ffff);
     u_ring.drain();
-    check_control(32'hffff_ffff, "after a write of all ones");
-    u_ring.write(ADDRESS_CONTROL, 32'hffff_fffe);
+    check_control("after a write of all ones");
+    write_control(32'hffff_fffe);
     u_ring.drain();
-    check_control(32'hffff_fffe, "after a write of all ones but bit 0");
+    check_control("after a write of all ones but bit 0");
   endtask
 
   // bad descriptors
@@ -1097,8 +1275,8 @@ module polar_dec_tb;
     write_pattern_word(victim, 15, pattern_memory[16 * victim + 15]);
     check_register("ID during a core reset", ADDRESS_ID, id_value());
     foreign_frame();
-    u_ring.write(ADDRESS_CONTROL, 32'h0000_0001);
-    check_control(32'h0000_0001, "written during a core reset");
+    write_control(32'h0000_0001);
+    check_control("written during a core reset");
     dropped_model = 1'b1;
     wait_until_ps(start_ps + RESET_MIN_PS);
 
@@ -1122,7 +1300,7 @@ module polar_dec_tb;
     check_status_window("after the read that clears the dropped bit");
     check_register("PAT_VALID after a core reset", ADDRESS_PAT_VALID, '0);
     if (reload) begin
-      u_ring.write(ADDRESS_CONTROL, '0);
+      write_control('0);
       load_patterns(set_loaded);
       check_status_window("while a descriptor waits for its beats");
       u_source.hold_beats = 1'b0;
@@ -1236,7 +1414,7 @@ module polar_dec_tb;
     checks++;
     if (!ok || value !== id_value())
       fail($sformatf("ID read in the first cycle after the ring reset gives %h (ok %0d)", value, ok));
-    check_control('0, "after a ring reset");
+    check_control("after a ring reset");
     settle();
     valid_model = set_loaded & ~(16'd1 << victim);
     check_register("PAT_VALID after a ring reset", ADDRESS_PAT_VALID, {16'h0000, valid_model});
@@ -1313,12 +1491,12 @@ module polar_dec_tb;
     for (int i = 0; i < codeword_count; i++)
       queue_codeword(i);
     for (int k = 0; k < 12; k++) begin
-      u_ring.write(ADDRESS_CONTROL, $urandom());
+      write_control($urandom());
       foreign_frame();
     end
     repeat ($urandom_range(20, 150)) @(posedge core_clk);
     reset_pulse(1'b0, 1'b1, 0);
-    check_control('0, "after a minimum ring reset");
+    check_control("after a minimum ring reset");
     after_reset_checks(1'b0, "after a minimum ring reset");
 
     // both together
@@ -1328,7 +1506,7 @@ module polar_dec_tb;
       foreign_frame();
     repeat ($urandom_range(200, 4000)) @(posedge core_clk);
     reset_pulse(1'b1, 1'b1, 0);
-    check_control('0, "after both resets");
+    check_control("after both resets");
     after_reset_checks(1'b1, "after both resets together");
 
     // both, the ring one later
@@ -1522,6 +1700,379 @@ module polar_dec_tb;
     for (int i = 0; i < codeword_count; i++)
       queue_codeword(i);
     wait_checked();
+  endtask
+
+  // CONTROL and its enable
+
+  // The value that CONTROL reads back, and bit 0 as the core holds it. A write
+  // reaches the core some cycles after its frame, so while one is on its way
+  // either value may be sampled, and the bench accepts both.
+  logic [31:0] control_model = '0;
+  bit          enable_value = 1'b0;
+  bit          enable_unsure = 1'b0;
+  bit          unsure_value = 1'b0;
+  int          enable_in_flight[2] = '{0, 0};
+  int          core_resets = 0;
+  int          ring_resets = 0;
+  longint      core_release_ps = 0;
+
+  always @(negedge core_rst_n) begin
+    core_resets++;
+    enable_value = 1'b0;
+    enable_unsure = 1'b0;
+  end
+
+  always @(posedge core_rst_n)
+    core_release_ps = now_ps();
+
+  always @(negedge ring_rst_n) begin
+    ring_resets++;
+    control_model = '0;
+  end
+
+  function automatic logic [31:0] control_value(input logic [31:0] value);
+    if (mode == MODE_CLEAR)
+      return {value[31:1], 1'b0};
+    if (mode == MODE_SET)
+      return {value[31:1], 1'b1};
+    return value;
+  endfunction
+
+  task automatic follow_control(input int ticket, input bit value);
+    int      core_before;
+    int      ring_before;
+    longint  end_ps;
+    realtime end_time;
+
+    enable_in_flight[value]++;
+    while (!u_ring.frame_end.exists(ticket) && !u_ring.aborted.exists(ticket))
+      @(posedge ring_clk);
+    if (u_ring.frame_end.exists(ticket) && core_rst_n) begin
+      end_time = u_ring.frame_end[ticket];
+      end_ps = longint'(end_time * 1000.0);
+      core_before = core_resets;
+      ring_before = ring_resets;
+      repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
+      // A write that ends within four ring cycles of the core reset release
+      // may be applied or dropped, and a ring reset right after the frame may
+      // empty the queue before it crosses.
+      if (core_resets != core_before)
+        ;
+      else if (end_ps - core_release_ps <= 5 * ring_period_ps || ring_resets != ring_before) begin
+        enable_unsure = 1'b1;
+        unsure_value = value;
+      end else begin
+        enable_value = value;
+        enable_unsure = 1'b0;
+      end
+    end
+    enable_in_flight[value]--;
+  endtask
+
+  // With exact set, bit 0 is written as given whatever the pass.
+  task automatic write_control(input logic [31:0] value, input bit exact = 1'b0);
+    int ticket;
+    control_model = exact ? value : control_value(value);
+    ticket = u_ring.send(2'd1, 4'd0, ADDRESS_CONTROL, control_model);
+    fork
+      follow_control(ticket, control_model[0]);
+    join_none
+  endtask
+
+  task automatic wait_control_landed();
+    while (enable_in_flight[0] + enable_in_flight[1] != 0)
+      @(posedge ring_clk);
+  endtask
+
+  function automatic logic [1:0] enable_allowed();
+    logic [1:0] allowed = '0;
+    allowed[enable_value] = 1'b1;
+    if (enable_unsure)
+      allowed[unsure_value] = 1'b1;
+    if (enable_in_flight[0] > 0)
+      allowed[0] = 1'b1;
+    if (enable_in_flight[1] > 0)
+      allowed[1] = 1'b1;
+    return allowed;
+  endfunction
+
+  // the enable of each descriptor, recorded just after the edge that takes it
+  always @(posedge core_clk) begin : record_enable
+    int         id;
+    logic [1:0] allowed;
+    #60ps;
+    while (u_source.accepted_ids.size() != 0) begin
+      id = u_source.accepted_ids.pop_front();
+      allowed = enable_allowed();
+      if (mode == MODE_SET)
+        u_checker.enable_of[id] = allowed;
+      else if (mode == MODE_CLEAR && allowed != ENABLE_CLEAR)
+        fail($sformatf("codeword id %0d accepted while CONTROL bit 0 may be set, in a pass that keeps it clear", id));
+    end
+  end
+
+  // passes
+
+  // Both resets between passes, so that every pass starts as the first.
+  task automatic restart();
+    longint start_ps;
+
+    u_source.hold_beats = 1'b0;
+    u_source.hold_descriptors = 1'b0;
+    u_source.desc_gap_percent = 0;
+    u_source.llr_gap_percent = 0;
+    u_checker.out_stall = 1'b0;
+    u_checker.sts_stall = 1'b0;
+    u_checker.out_gap_percent = 0;
+    u_checker.sts_gap_percent = 0;
+    wait_until_ps(now_ps() + longint'($urandom_range(int'(core_period_ps) - 1)));
+    start_ps = now_ps();
+    assert_core_reset();
+    assert_ring_reset();
+    wait_until_ps(start_ps + RESET_MIN_PS + longint'($urandom_range(20000)));
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring_active();
+    repeat (4) @(posedge core_clk);
+    note("both resets before the next pass");
+  endtask
+
+  // Cycles of the descriptor, the last beat and the status of every codeword
+  // of the first pass, against those of the base RTL in the same pass.
+  logic [95:0] base_cycles [0:MAX_CODEWORDS];
+
+  function automatic logic [95:0] cycles_of(input int id);
+    logic [31:0] taken = u_source.desc_taken_cycle.exists(id) ? 32'(u_source.desc_taken_cycle[id]) : '1;
+    logic [31:0] beat = u_source.last_beat_cycle.exists(id) ? 32'(u_source.last_beat_cycle[id]) : '1;
+    logic [31:0] status = u_checker.status_cycle.exists(id) ? 32'(u_checker.status_cycle[id]) : '1;
+    return {taken, beat, status};
+  endfunction
+
+  task automatic cycle_records(input int count);
+    string       path = $sformatf("%s/dcrc_cycles/%s_%0d.hex", cases_root, test_name, seed);
+    int          file;
+    int          differ = 0;
+    logic [95:0] seen;
+
+    if (print_cycles) begin
+      $display("CYCLES %08x", count);
+      for (int id = 0; id < count; id++)
+        $display("CYCLES %024x", cycles_of(id));
+    end
+    if (!compare_cycles)
+      return;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read the base cycle counts ", path});
+      return;
+    end
+    $fclose(file);
+    base_cycles[0] = '1;
+    $readmemh(path, base_cycles);
+    checks++;
+    if (base_cycles[0] != 96'(count)) begin
+      fail($sformatf("%0d codewords in this pass, %0d in %s", count, base_cycles[0], path));
+      return;
+    end
+    for (int id = 0; id < count; id++) begin
+      seen = cycles_of(id);
+      if (seen !== base_cycles[id + 1]) begin
+        differ++;
+        fail($sformatf("cycles of codeword id %0d (descriptor, last beat, status): %0d %0d %0d, the base %0d %0d %0d",
+                       id, seen[95:64], seen[63:32], seen[31:0], base_cycles[id + 1][95:64],
+                       base_cycles[id + 1][63:32], base_cycles[id + 1][31:0]));
+      end
+    end
+    note($sformatf("cycles of %0d codewords against %s: %0d differ", count, path, differ));
+  endtask
+
+  // blind decodes with the enable set
+
+  function automatic bit is_noise(input int index);
+    return desc_memory[index][37];
+  endfunction
+
+  // noise alone (tag bit 7 set) and real DCIs, one at a time
+  task automatic test_blind();
+    int     latency [MAX_CODEWORDS];
+    int     id;
+    int     noise = 0;
+    int     false_alarms = 0;
+    int     early = 0;
+    int     leaves [int];
+    logic   same_code;
+
+    load_set("dcrc_blind_clear", "dcrc_blind");
+    load_patterns(set_loaded);
+    for (int i = 0; i < codeword_count; i++) begin
+      id = next_id;
+      queue_codeword(i);
+      wait_checked();
+      latency[i] = u_checker.status_cycle.exists(id) && u_source.last_beat_cycle.exists(id)
+                   ? int'(u_checker.status_cycle[id] - u_source.last_beat_cycle[id]) : -1;
+    end
+
+    for (int i = 0; i < codeword_count; i++) begin
+      if (is_noise(i)) begin
+        noise++;
+        false_alarms += sts_on_memory[i][8];
+      end else if (!sts_on_memory[i][8] || !sts_memory[i][8])
+        fail($sformatf("DCI #%0d of set dcrc_blind does not pass: status %h with the enable set, %h clear",
+                       i, sts_on_memory[i], sts_memory[i]));
+      if (sts_on_memory[i][10]) begin
+        early++;
+        leaves[32'(desc_memory[i][1:0]) << 16 | 32'(stop_memory[i])] = 1'b1;
+      end
+    end
+
+    // Within one code a later stop leaf must take longer, and every stop
+    // must come before the full decode of a DCI.
+    for (int i = 0; i < codeword_count; i++)
+      for (int j = 0; j < codeword_count; j++) begin
+        same_code = desc_memory[i][13:0] == desc_memory[j][13:0];
+        if (!same_code || i == j || !sts_on_memory[i][10])
+          continue;
+        checks++;
+        if (sts_on_memory[j][10] && stop_memory[i] < stop_memory[j] && latency[i] >= latency[j])
+          fail($sformatf("set dcrc_blind #%0d stops at leaf %0d after %0d cycles, #%0d at leaf %0d after %0d",
+                         i, stop_memory[i], latency[i], j, stop_memory[j], latency[j]));
+        if (sts_on_memory[j][10] && stop_memory[i] == stop_memory[j] && latency[i] != latency[j])
+          fail($sformatf("set dcrc_blind #%0d and #%0d stop at leaf %0d after %0d and %0d cycles",
+                         i, j, stop_memory[i], latency[i], latency[j]));
+        if (!is_noise(j) && latency[i] >= latency[j])
+          fail($sformatf("set dcrc_blind #%0d stops at leaf %0d after %0d cycles, the DCI #%0d of its code takes %0d",
+                         i, stop_memory[i], latency[i], j, latency[j]));
+      end
+    if (leaves.size() < 9)
+      fail($sformatf("early stops at only %0d distinct leaves over the three lengths", leaves.size()));
+    $display("FIGURE dcrc_noise_codewords %0d", noise);
+    $display("FIGURE dcrc_false_alarms %0d", false_alarms);
+    $display("FIGURE dcrc_early_stops %0d", early);
+    $display("FIGURE dcrc_stop_leaves %0d", leaves.size());
+  endtask
+
+  // the codewords whose outputs differ with the enable
+  function automatic int differing(input int length, input int skip);
+    int found = 0;
+    for (int i = 0; i < codeword_count; i++)
+      if ((length < 0 || int'(desc_memory[i][1:0]) == length) && error_kind(i, set_loaded) == 0
+          && sts_memory[i] != sts_on_memory[i]) begin
+        if (found == skip)
+          return i;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // The enable changes after each descriptor is taken, while the codeword
+  // before it still decodes.
+  task automatic test_switch();
+    logic [15:0] enables = 16'b1011_0010_1101_0110;
+    int          index;
+    int          id;
+    int          overlapped = 0;
+    int          count[2] = '{0, 0};
+
+    load_set("dcrc_blind_clear", "dcrc_blind");
+    load_patterns(set_loaded);
+    for (int k = 0; k < 16; k++) begin
+      index = differing(k % 3 == 0 ? 1 : 2, k / 3);
+      if (index < 0) begin
+        fail("set dcrc_blind has too few codewords whose outputs depend on the enable");
+        return;
+      end
+      id = next_id;
+      queue_codeword(index);
+      while (!u_source.desc_taken_cycle.exists(id))
+        @(posedge core_clk);
+      if (k > 0 && !u_checker.status_cycle.exists(id - 1))
+        overlapped++;
+      write_control({$urandom(), 1'b0} | 32'(enables[k]), 1'b1);
+      wait_control_landed();
+    end
+    wait_checked();
+    for (int k = 0; k < 16; k++) begin
+      id = next_id - 16 + k;
+      checks++;
+      if (!u_checker.matched_enable.exists(id) || (u_checker.matched_enable[id] != ENABLE_CLEAR
+                                                   && u_checker.matched_enable[id] != ENABLE_SET))
+        fail($sformatf("codeword id %0d of the enable switch was not judged against one enable", id));
+      else
+        count[u_checker.matched_enable[id] == ENABLE_SET]++;
+    end
+    if (overlapped < 12)
+      fail($sformatf("only %0d of 15 descriptors were taken while the codeword before was in flight", overlapped));
+    note($sformatf("enable switch: %0d codewords clear, %0d set, %0d taken while the one before was in flight",
+                   count[0], count[1], overlapped));
+  endtask
+
+  // A CONTROL write whose frame starts offset cycles before the descriptor is
+  // offered. The interface gives no cycle at which a write reaches the core,
+  // so from the write until it has surely crossed the codeword may take
+  // either value; before and after that it must take the old and the new.
+  task automatic test_race();
+    int         index;
+    int         id;
+    int         offsets[$];
+    logic       old_enable;
+    logic [1:0] allowed;
+    logic [1:0] matched;
+    int         open_old = 0;
+    int         open_new = 0;
+    int         last_old = -1000;
+    int         first_new = 1000;
+
+    load_set("dcrc_blind_clear", "dcrc_blind");
+    load_patterns(set_loaded);
+    index = differing(0, 0);
+    if (index < 0) begin
+      fail("set dcrc_blind has no 128-LLR codeword whose outputs depend on the enable");
+      return;
+    end
+    offsets.push_back(-1);
+    for (int offset = 0; offset <= 60; offset += 3)
+      offsets.push_back(offset);
+    for (int offset = 80; offset <= 300; offset += 20)
+      offsets.push_back(offset);
+
+    foreach (offsets[k]) begin
+      old_enable = enable_value;
+      id = next_id;
+      if (offsets[k] < 0) begin
+        queue_codeword(index);
+        while (!u_source.desc_taken_cycle.exists(id))
+          @(posedge core_clk);
+        write_control({31'd0, ~old_enable}, 1'b1);
+      end else begin
+        u_source.hold_descriptors = 1'b1;
+        queue_codeword(index);
+        @(posedge ring_clk);
+        write_control({31'd0, ~old_enable}, 1'b1);
+        repeat (offsets[k]) @(posedge core_clk);
+        u_source.hold_descriptors = 1'b0;
+      end
+      wait_checked();
+      wait_control_landed();
+      allowed = u_checker.enable_of.exists(id) ? u_checker.enable_of[id] : 2'b00;
+      matched = u_checker.matched_enable.exists(id) ? u_checker.matched_enable[id] : 2'b00;
+      checks++;
+      if (matched != ENABLE_CLEAR && matched != ENABLE_SET) begin
+        fail($sformatf("race step %0d: codeword id %0d matched enables %b", offsets[k], id, matched));
+        continue;
+      end
+      if (matched[old_enable]) begin
+        last_old = offsets[k] > last_old ? offsets[k] : last_old;
+        open_old += allowed == ENABLE_EITHER;
+      end else begin
+        first_new = offsets[k] < first_new ? offsets[k] : first_new;
+        open_new += allowed == ENABLE_EITHER;
+      end
+    end
+    if (open_old + open_new == 0 || last_old == -1000 || first_new == 1000)
+      fail($sformatf("the race sweep did not meet the write: %0d and %0d open steps took the old and the new enable",
+                     open_old, open_new));
+    note($sformatf("race: the old enable taken up to %0d cycles after the write's header, the new one from %0d; %0d and %0d of them in the open window",
+                   last_old, first_new, open_old, open_new));
   endtask
 
 endmodule

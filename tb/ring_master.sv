@@ -50,6 +50,7 @@ module ring_master (
   logic [31:0] read_data[int];
   bit          read_done[int];
   bit          aborted[int];
+  realtime     frame_end[int];
 
   int flits_checked = 0;
   int frames_checked = 0;
@@ -224,6 +225,7 @@ module ring_master (
       in_valid = 1'b1;
       in_data = sending_position == 1 ? sending_frame[31:16] : sending_frame[47:32];
       if (sending_position == 2) begin
+        frame_end[sending_ticket] = $realtime;
         sending_position = 0;
         sending_ticket = -1;
         frames_sent++;
