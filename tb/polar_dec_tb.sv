@@ -1744,7 +1744,6 @@ module polar_dec_tb;
     longint  end_ps;
     realtime end_time;
 
-    enable_in_flight[value]++;
     while (!u_ring.frame_end.exists(ticket) && !u_ring.aborted.exists(ticket))
       @(posedge ring_clk);
     if (u_ring.frame_end.exists(ticket) && core_rst_n) begin
@@ -1774,6 +1773,8 @@ module polar_dec_tb;
     int ticket;
     control_model = exact ? value : control_value(value);
     ticket = u_ring.send(2'd1, 4'd0, ADDRESS_CONTROL, control_model);
+    // counted here, because the forked process starts only when this one waits
+    enable_in_flight[control_model[0]]++;
     fork
       follow_control(ticket, control_model[0]);
     join_none
@@ -1972,6 +1973,7 @@ module polar_dec_tb;
     int          id;
     int          overlapped = 0;
     int          count[2] = '{0, 0};
+    string       seen = "";
 
     load_set("dcrc_blind_clear", "dcrc_blind");
     load_patterns(set_loaded);
@@ -1994,16 +1996,18 @@ module polar_dec_tb;
     for (int k = 0; k < 16; k++) begin
       id = next_id - 16 + k;
       checks++;
-      if (!u_checker.matched_enable.exists(id) || (u_checker.matched_enable[id] != ENABLE_CLEAR
-                                                   && u_checker.matched_enable[id] != ENABLE_SET))
+      if (!u_checker.enable_of.exists(id) || !u_checker.matched_enable.exists(id)
+          || u_checker.enable_of[id] == ENABLE_EITHER || u_checker.matched_enable[id] != u_checker.enable_of[id])
         fail($sformatf("codeword id %0d of the enable switch was not judged against one enable", id));
-      else
+      else begin
         count[u_checker.matched_enable[id] == ENABLE_SET]++;
+        seen = {seen, u_checker.matched_enable[id] == ENABLE_SET ? "1" : "0"};
+      end
     end
     if (overlapped < 12)
       fail($sformatf("only %0d of 15 descriptors were taken while the codeword before was in flight", overlapped));
-    note($sformatf("enable switch: %0d codewords clear, %0d set, %0d taken while the one before was in flight",
-                   count[0], count[1], overlapped));
+    note($sformatf("enable switch: bit 0 %s by codeword, %0d taken while the one before was in flight",
+                   seen, overlapped));
   endtask
 
   // A CONTROL write whose frame starts offset cycles before the descriptor is
