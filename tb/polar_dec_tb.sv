@@ -848,29 +848,40 @@ module polar_dec_tb;
   initial begin
     longint reset_ps;
     int     first_id;
+    string  step_tests[$];
+    string  step_modes[$];
     $timeformat(-9, 3, " ns", 0);
     #2ps;
-    cycle_limit *= (pass_modes.size() > 1 ? pass_modes.size() : 1) + extra_tests.size();
     reset_ps = test_name == "resets" ? RESET_MIN_PS : RESET_MIN_PS + longint'($urandom_range(40000));
-    start_up(reset_ps);
+
+    // One call of run_test for every step, because the simulator expands
+    // each call of a test in place and the build time grows with that.
     if (pass_modes.size() == 0) begin
-      run_test(test_name);
-      report_figures(0, next_id, "");
+      step_tests.push_back(test_name);
+      step_modes.push_back("");
     end
     foreach (pass_modes[p]) begin
-      if (p > 0)
-        restart();
-      set_mode(pass_modes[p]);
-      first_id = next_id;
-      run_test(test_name);
-      report_figures(first_id, next_id, mode == MODE_SET ? "dcrc_" : "");
-      if (p == 0)
-        cycle_records(next_id);
+      step_tests.push_back(test_name);
+      step_modes.push_back(pass_modes[p]);
     end
     foreach (extra_tests[t]) begin
-      restart();
-      set_mode("set");
-      run_test(extra_tests[t]);
+      step_tests.push_back(extra_tests[t]);
+      step_modes.push_back("set");
+    end
+    cycle_limit *= step_tests.size();
+
+    start_up(reset_ps);
+    foreach (step_tests[p]) begin
+      if (p > 0)
+        restart();
+      if (step_modes[p] != "")
+        set_mode(step_modes[p]);
+      first_id = next_id;
+      run_test(step_tests[p]);
+      if (p < step_tests.size() - extra_tests.size())
+        report_figures(first_id, next_id, mode == MODE_SET ? "dcrc_" : "");
+      if (p == 0)
+        cycle_records(next_id);
     end
     finish_run();
   end
