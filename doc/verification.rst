@@ -256,6 +256,146 @@ so the total is at most 512 x 32 = 16,384. We checked this on 200 random
 decodes with the model: the total was equal to that sum in 164 of them and
 lower in the other 36.
 
+Final revision
+--------------
+
+The final revision (see the final revision document) is run on the same
+testbench, over the twelve entries of ``designs/polar_dec_dcrc.json``. Each
+entry plays one of the base tests twice, with both resets between the two
+passes, and some entries then run a test of the final revision alone. These
+plusargs select it, and the base runs use none of them:
+
+=====================  ==================================================================
+plusarg                effect
+=====================  ==================================================================
+``+revision=1``        ``ID`` must read revision 1 in field 15:12
+``+pruning=clear,set`` the test once with bit 0 clear in every ``CONTROL`` write, then
+                       once with it set. In the second pass ``CONTROL`` is written before
+                       every pattern load, and the outputs are expected from
+                       ``tests/cases/dcrc_<set>``.
+``+compare_cycles``    in the first pass, the cycles at which every codeword's descriptor,
+                       last LLR beat and status word are taken must equal those of the base
+                       RTL, read from ``tests/cases/dcrc_cycles``
+``+extra=TEST``        a test of the final revision, run after the passes with bit 0 set
+=====================  ==================================================================
+
+The ``dcrc_<set>`` folders hold the eight base sets with the same stimulus and
+their outputs from the model with ``crc_pruning=True``, plus ``stop.hex``, the
+leaf of each early stop. ``dcrc_blind`` and ``dcrc_blind_clear`` hold 36
+noise-only codewords (tag bit 7 set) and 12 DCIs at Eb/N0 = 6 dB on 12 codes,
+expected with the enable set and clear. ``python3 model/gen_cases.py --dcrc``
+writes them all, and ``--dcrc --check`` compares them with the committed
+files. ``tb/base_cycles.sh`` (``make dcrc-cycles``) runs the first pass of
+every entry on the base RTL and writes the cycle files, which must be written
+again after a change to the base RTL or to the bench.
+
+Enable at the accept
+~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps a model of bit 0 as the decoder holds it, and records it for
+each descriptor in the cycle that takes it. A core reset clears it, and a ring
+reset does not touch it. The interface gives no cycle at which a ``CONTROL``
+write reaches the decoder, so from the moment the bench queues a write until
+30 ``ring_clk`` cycles after its frame has ended, a codeword may match either
+the old or the new value. It must match one of them in all of its words.
+Outside that window the expectation is strict. A write that ends within four
+``ring_clk`` cycles of a core reset release may be applied or dropped, so it
+leaves the value open until the next write.
+
+Tests of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  ==========  ==============================================================
+test          run         what it checks
+============  ==========  ==============================================================
+``blind``     ``noise``   ``dcrc_blind`` one codeword at a time. Every DCI passes with
+                          the enable set and clear. Within one code a later stop leaf
+                          must take more cycles from the last beat to the status word,
+                          the same leaf the same cycles, and every stop fewer than the
+                          DCI of its code. It needs early stops at 9 or more distinct
+                          leaves and prints the false alarms.
+``switch``    ``errors``  16 noise-only codewords of N = 256 and 512, with ``CONTROL``
+                          written after each descriptor is taken (bit 0 in the order
+                          0110 1011 0100 1101), so the enable changes while the
+                          codeword before still decodes. Every codeword must match
+                          one enable, and 12 or more descriptors must be taken while
+                          the one before is in flight.
+``race``      ``ring``    a write that flips bit 0, with the descriptor of a 128-LLR
+                          codeword held until 0 to 300 cycles after the write's
+                          header (34 steps, one with the descriptor first). Both
+                          outcomes and one open step or more must be seen.
+============  ==========  ==============================================================
+
+In the ``core_reset`` test, the descriptor offered at each release is taken
+while the decoder's bit 0 is still clear from the reset, and the bench then
+writes ``CONTROL`` with bit 0 set before loading the patterns. In the second
+pass that codeword must still decode with the enable clear.
+
+Results
+~~~~~~~
+
+``make dcrc-bench`` (``eco/dcrc_bench.sh``) first checks the sets against the
+generator and shows that three checks fail on bad inputs: a status cycle
+changed in a copy of ``errors_1.hex`` (``cycles of codeword id 1 ...: 2601
+2632 3034, the base 2601 2632 3024``), ``+revision=0`` on the final revision,
+and two stop leaves of one code swapped in a copy of ``dcrc_blind``. All
+twelve entries then passed on the patched RTL at ``LIST_SIZE`` = 5, and the
+cycle counts of all 434 codewords of the first passes equal the base's.
+
+====================  ======  =====================================================
+run                   result  figures (first pass, then ``dcrc_`` for the second)
+====================  ======  =====================================================
+``workload``          pass    latency 1949, interval 1451; ``dcrc_`` 1949, 1451
+``stalls`` seed 1     pass
+``stalls`` seed 2     pass
+``backpressure``      pass
+``ring``, ``race``    pass    latency 1938; ``dcrc_`` 1938
+``errors``,           pass    latency 1598; ``dcrc_`` 1598
+``switch``
+``noise``, ``blind``  pass    latency 1879; ``dcrc_`` 1667; ``dcrc_false_alarms``
+                              0 of ``dcrc_noise_codewords`` 36, 36 early stops at
+                              17 distinct leaves
+``ties``              pass    latency 1949; ``dcrc_`` 1912
+``core_reset``        pass    latency 1831; ``dcrc_`` 1938
+``ring_reset``        pass    latency 1938; ``dcrc_`` 1938
+``resets`` seed 3     pass    latency 1949; ``dcrc_`` 1949
+``sweep``             pass    latency 1938; ``dcrc_`` 1938
+====================  ======  =====================================================
+
+The latency and interval figures are ``n512_latency_cycles`` and
+``n512_interval_cycles``, and those of the first passes equal the base runs'.
+The ``race`` test found the old enable taken up to 24 cycles after the write's
+header and the new one from 27 on, with 9 and 18 steps in the open window.
+In ``switch`` 7 codewords decoded with the enable clear and 9 with it set,
+each as recorded at its accept, and all 15 later descriptors were taken while
+the codeword before was in flight. The whole target took 3.0 minutes, of which
+the build took about two and the twelve runs about 77 s of processor time. ``tb/run_bench.sh`` passed all
+twelve base runs on the changed bench with the figures and guard counts of the
+table above, in 34 s of runs.
+
+Both scripts build the bench at -O0. Its main process compiles to one very
+large function (a 33 MB source file, against 25 MB for the base bench), which
+took 23 minutes to build at the default optimization and takes about two at
+-O0, where the runs are about seven times slower. The sign-off tool builds at
+-O1. Its ``bench`` check on an earlier version of the bench, which called the
+tests from three places and so expanded them three times, stopped at its
+60-minute build limit. The tests are now called from one place.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The cycles of the payload words are not compared, only those of the
+  descriptor, the last beat and the status word.
+* An early stop is checked against other stops and the DCI of its code, not
+  against a cycle count of the schedule.
+* The model's tests do not replay the ``dcrc_`` sets. ``make dcrc-bench``
+  compares them with the generator.
+* The sign-off ``bench``, ``mutants`` and ``coverage`` checks of the final
+  revision have not passed yet on this bench. A run of the mutant and
+  coverage checks was started on it, and its figures are not in this
+  document.
+* ``tests/cases/README.rst`` does not list the ``dcrc_`` sets yet.
+
 What is not checked
 -------------------
 
