@@ -265,19 +265,19 @@ entry plays one of the base tests twice, with both resets between the two
 passes, and some entries then run a test of the final revision alone. These
 plusargs select it, and the base runs use none of them:
 
-=====================  ==================================================================
-plusarg                effect
-=====================  ==================================================================
-``+revision=1``        ``ID`` must read revision 1 in field 15:12
-``+pruning=clear,set`` the test once with bit 0 clear in every ``CONTROL`` write, then
-                       once with it set. In the second pass ``CONTROL`` is written before
-                       every pattern load, and the outputs are expected from
-                       ``tests/cases/dcrc_<set>``.
-``+compare_cycles``    in the first pass, the cycles at which every codeword's descriptor,
-                       last LLR beat and status word are taken must equal those of the base
-                       RTL, read from ``tests/cases/dcrc_cycles``
-``+extra=TEST``        a test of the final revision, run after the passes with bit 0 set
-=====================  ==================================================================
+========================  ==================================================================
+plusarg                   effect
+========================  ==================================================================
+``+revision=1``           ``ID`` must read revision 1 in field 15:12
+``+pruning=clear,set``    the test once with bit 0 clear in every ``CONTROL`` write, then
+                          once with it set. In the second pass ``CONTROL`` is written before
+                          every pattern load, and the outputs are expected from
+                          ``tests/cases/dcrc_<set>``.
+``+compare_cycles``       in the first pass, the cycles at which every codeword's descriptor,
+                          last LLR beat and status word are taken must equal those of the base
+                          RTL, read from ``tests/cases/dcrc_cycles``
+``+extra=TEST``           a test of the final revision, run after the passes with bit 0 set
+========================  ==================================================================
 
 The ``dcrc_<set>`` folders hold the eight base sets with the same stimulus and
 their outputs from the model with ``crc_pruning=True``, plus ``stop.hex``, the
