@@ -1,16 +1,16 @@
 name,figure,value
 polar_dec,bench_n512_interval_cycles,1451
 polar_dec,bench_n512_latency_cycles,1948
-polar_dec,cell_area_um2,9033.78
-polar_dec,core_area_um2,26547.8
-polar_dec,die_area_um2,28004.9
+polar_dec,cell_area_um2,12113.7
+polar_dec,core_area_um2,34144.5
+polar_dec,die_area_um2,35794.2
 polar_dec,excepted_endpoints,360
 polar_dec,exceptions,16
-polar_dec,hold_slack_ns,0.007765
+polar_dec,hold_slack_ns,0.008059
 polar_dec,max_delays_ns,5.909
 polar_dec,period_ns,0.909
 polar_dec,power_mw,149.635
-polar_dec,setup_slack_ns,0.024322
-polar_dec,synth_cells,60062
-polar_dec,timed_endpoints,39290
-polar_dec,wire_length_um,373762
+polar_dec,setup_slack_ns,0.013308
+polar_dec,synth_cells,79923
+polar_dec,timed_endpoints,50056
+polar_dec,wire_length_um,532562
