@@ -375,7 +375,48 @@ module polar_dec_tb;
     return 0;
   endfunction
 
+  // Set and pattern loads run in one process of their own, because the
+  // simulator expands a task at every call, and the bench's build time
+  // grows with the size of its main process.
+  event        load_go;
+  bit          load_patterns_next;
+  string       load_name;
+  string       load_on_name;
+  logic [15:0] load_mask;
+  int          load_gap;
+  int          load_foreign;
+  int          loads_done = 0;
+
   task automatic load_set(input string name, input string on_name = "");
+    int done_before = loads_done;
+    load_patterns_next = 1'b0;
+    load_name = name;
+    load_on_name = on_name;
+    -> load_go;
+    wait (loads_done != done_before);
+  endtask
+
+  task automatic load_patterns(input logic [15:0] mask, input int gap_percent = 0, input int foreign_percent = 0);
+    int done_before = loads_done;
+    load_patterns_next = 1'b1;
+    load_mask = mask;
+    load_gap = gap_percent;
+    load_foreign = foreign_percent;
+    -> load_go;
+    wait (loads_done != done_before);
+  endtask
+
+  initial
+    forever begin
+      @(load_go);
+      if (load_patterns_next)
+        run_load_patterns(load_mask, load_gap, load_foreign);
+      else
+        run_load_set(load_name, load_on_name);
+      loads_done++;
+    end
+
+  task automatic run_load_set(input string name, input string on_name);
     string directory = {cases_root, "/", name, "/"};
     int    beats = 0;
     int    words = 0;
@@ -642,7 +683,7 @@ module polar_dec_tb;
   endtask
 
   // Loads the patterns of mask, clears the others, and waits until PAT_VALID shows it.
-  task automatic load_patterns(input logic [15:0] mask, input int gap_percent = 0, input int foreign_percent = 0);
+  task automatic run_load_patterns(input logic [15:0] mask, input int gap_percent, input int foreign_percent);
     if (mode == MODE_SET)
       write_control(32'h0000_0001);
     u_ring.gap_percent = gap_percent;
