@@ -20,13 +20,10 @@ bench_files=$(field 'd["bench"]["files"]')
 # committed sets against the generator
 "$python" model/gen_cases.py --dcrc --check
 
-# The bench's main process compiles to one very large function, which takes
-# over 20 minutes at the default optimization and about a minute at -O0.
 echo "building in $build/obj"
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --top-module polar_dec_tb -Mdir "$build/obj" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -f "$files" macros/*.v tests/models/ICGx1_ASAP7_75t_R.v $bench_files \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 

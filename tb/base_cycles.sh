@@ -19,11 +19,8 @@ mapfile -t bench_files < <(field design.json 'd["bench"]["files"]')
 mapfile -t runs < <(field designs/polar_dec_dcrc.json 'd["bench"]["plusargs"]')
 period=$(field design.json '[str(d["clocks"][0]["period_ns"])]')
 
-# The bench's main process compiles to one very large function, which takes
-# over 20 minutes at the default optimization and about a minute at -O0.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --top-module polar_dec_tb -Mdir "$build/obj" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "${rtl_files[@]}" macros/*.v tests/models/ICGx1_ASAP7_75t_R.v "${bench_files[@]}" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 

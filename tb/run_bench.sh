@@ -56,14 +56,11 @@ fi
 echo "ingest guard check: flagged its illegal cycle"
 
 # The macros' and the clock gate's own models stand in for the kit's here.
-# The guard check is bound into ingest in these RTL runs only. The bench's
-# main process compiles to one very large function, which takes over 20
-# minutes at the default optimization and about a minute at -O0.
+# The guard check is bound into ingest in these RTL runs only.
 echo "building in $build/obj"
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --top-module polar_dec_tb -Mdir "$build/obj" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "${includes[@]}" "${rtl_files[@]}" macros/*.v tests/models/ICGx1_ASAP7_75t_R.v "${bench_files[@]}" \
   tb/ingest_guard.sv tb/ingest_guard_bind.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
