@@ -368,18 +368,66 @@ The ``race`` test found the old enable taken up to 24 cycles after the write's
 header and the new one from 27 on, with 9 and 18 steps in the open window.
 In ``switch`` 7 codewords decoded with the enable clear and 9 with it set,
 each as recorded at its accept, and all 15 later descriptors were taken while
-the codeword before was in flight. The whole target took 3.0 minutes, of which
-the build took about two and the twelve runs about 77 s of processor time. ``tb/run_bench.sh`` passed all
-twelve base runs on the changed bench with the figures and guard counts of the
-table above, in 34 s of runs.
+the codeword before was in flight. The whole target took 2.7 minutes, of
+which the build took about two. ``tb/run_bench.sh`` passed all twelve base
+runs on the changed bench with the figures and guard counts of the table
+above, in 4.9 s of runs.
 
-Both scripts build the bench at -O0. Its main process compiles to one very
-large function (a 33 MB source file, against 25 MB for the base bench), which
-took 23 minutes to build at the default optimization and takes about two at
--O0, where the runs are about seven times slower. The sign-off tool builds at
--O1. Its ``bench`` check on an earlier version of the bench, which called the
-tests from three places and so expanded them three times, stopped at its
-60-minute build limit. The tests are now called from one place.
+The simulator expands a task at every call. While ``load_set`` (with the
+check of the ``dcrc_`` set) and ``load_patterns`` were expanded at each of
+their 17 and 31 call sites, the bench's main process became one 33 MB source
+file (25 MB for the base bench before this work). That took 23 minutes to
+build for the base bench, and the sign-off tool's builds of the final
+revision's bench stopped at their 60-minute limit. Both loads now run in a
+process of their own, which brings the largest file to 5.3 MB and the build
+to about two minutes. The cycle counts and the base runs' figures did not
+change.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/polar_dec_dcrc.toml --only design,bench,mutants,coverage
+-j 4`` passed all four checks, with all twelve runs ending in ``BENCH PASS``
+(10.8 s of simulation in all).
+
+==========  ==============  ========  ========================================
+check       result          bar       not reached
+==========  ==============  ========  ========================================
+lines       1149 of 1151    90%       ``traceback.sv`` 335 and 336 (patched)
+            (99.8%)
+branches    542 of 544      90%       ``traceback.sv`` 335 (case) and 686
+            (99.6%)                   (``cond_then``)
+mutants,    28 of 30        85%       3, 20
+all         (93.3%)
+mutants,    16 of 20        70%       91, 94, 97, 109
+control     (80%)
+==========  ==============  ========  ========================================
+
+Line numbers are those of the patched RTL. The uncovered places are the ``default`` arm of the traceback state machine
+and the clamp of the status metric, the two places of the base argued under
+Coverage above. One mutant of the full draw was set aside by the tool's RAM
+rule, and none was proved equivalent.
+
+=========  ==========================================================================
+survivor   change
+=========  ==========================================================================
+3          ``ingest.sv:183``, ``slot_used[1]`` stuck at 0: the slot guard of the base
+           (see Survivors above)
+20         ``dec_core.sv:138``, bit 3 of ``INVALID`` inverted in ``survivor_valid``:
+           the survivor-3 compare of the base, which only the ``dec_core`` unit test
+           reaches
+91         ``crc_prune.sv:274``, ``slot_pending`` inverted as a loop condition in the
+           logic of ``crc_slot``
+94         ``tree_ctrl.sv:447``, ``released`` stuck at 0
+97         ``traceback.sv:562``, ``push`` stuck at 1 in the queue write: mutant 95 of
+           the base
+109        ``crc_prune.sv:86``, ``init`` inverted as the load condition of
+           ``frame_skip``, the kind of change of mutant 108 of the base, here in
+           the interleaver walk of ``crc_prune``
+=========  ==========================================================================
+
+Mutants 91, 94 and 109 are in logic that the final revision adds or changes,
+and they have not been analysed yet.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -390,11 +438,9 @@ What was not run
   against a cycle count of the schedule.
 * The model's tests do not replay the ``dcrc_`` sets. ``make dcrc-bench``
   compares them with the generator.
-* The sign-off ``bench``, ``mutants`` and ``coverage`` checks of the final
-  revision have not passed yet on this bench. A run of the mutant and
-  coverage checks was started on it, and its figures are not in this
-  document.
+* No stimulus or argument yet for mutants 91, 94 and 109.
 * ``tests/cases/README.rst`` does not list the ``dcrc_`` sets yet.
+* Gate-level runs (``gatesim``) of the final revision were not run.
 
 What is not checked
 -------------------
