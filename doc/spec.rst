@@ -402,9 +402,12 @@ Each clock has one balanced tree of LVT buffers, estimated and routed on M4
 to M7. The SRAM clock pins are kept off the register tree, because the tree
 builder would put them on a macro tree of its own some 150 ps ahead of the
 registers. They get a tree of their own instead, a root buffer amid them and
-one buffer beside each SRAM's clock pins, fed from beside the register tree's
-root buffer through a delay chain that the flow lengthens until the pins
-arrive about 40 ps before the register mean. Every SRAM input
+a tree that the builder balances over their clock pins alone, fed from
+beside the register tree's root buffer through a delay chain that the flow
+lengthens until the pins arrive about 40 ps before the register mean. A
+first tree of one buffer beside each SRAM, all wired straight to the root,
+spread the pins over 27 ps once routed, more than the fast corner's window
+below, and the balanced tree brought that to about 9 ps. Every SRAM input
 needs 50 ps of hold, and an early SRAM clock lowers that requirement by the
 same 40 ps, which saves hold buffers. The 40 ps comes out of the address,
 data and enable setup paths into the SRAMs, which start at registers with

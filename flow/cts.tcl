@@ -64,10 +64,12 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
-# The SRAMs get a clock tree of their own: a root buffer amid them, one
-# buffer beside each SRAM's clock pins, and a feed from beside the register
-# tree's root through a delay chain that the flow lengthens until the pins
-# sit about 40 ps ahead of the register mean. The SRAMs want 50 ps of hold
+# The SRAMs get a clock tree of their own: a root buffer amid them, a tree
+# that the builder balances over their clock pins, and a feed from beside
+# the register tree's root through a delay chain that the flow lengthens
+# until the pins sit about 40 ps ahead of the register mean. A single root
+# buffer wired to a buffer at each SRAM spread the pins over 27 ps after
+# routing, against 9 ps with the balanced tree. The SRAMs want 50 ps of hold
 # on every input, which the early clock eases; the address, data and enable
 # setup paths, which start at registers with little logic, give up that
 # time to the read path. Instances and nets take different names, since a
@@ -113,7 +115,7 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
 }
 set target [expr {[mean_arrival $register_pins] - $sram_clock_lead}]
 
-# Root buffer amid the SRAM pins, and a buffer for each SRAM
+# Root buffer amid the SRAM pins
 set sum_x 0
 set sum_y 0
 foreach iterm $sram_pins {
@@ -128,24 +130,8 @@ set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_cl
 $root setLocation {*}$center
 $root setPlacementStatus PLACED
 [$root findITerm Y] connect $sram_net
-set leaf_pins [dict create]
 foreach iterm $sram_pins {
-  dict lappend leaf_pins [[$iterm getInst] getName] $iterm
-}
-set leaf_index 0
-dict for {macro iterms} $leaf_pins {
-  set box [[lindex $iterms 0] getBBox]
-  set leaf [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] sram_clock_leaf_$leaf_index]
-  $leaf setLocation [$box xMin] [$box yMin]
-  $leaf setPlacementStatus PLACED
-  set leaf_net [odb::dbNet_create $block sram_clock_pins_$leaf_index]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $sram_net
-  [$leaf findITerm Y] connect $leaf_net
-  foreach iterm $iterms {
-    $iterm connect $leaf_net
-  }
-  incr leaf_index
+  $iterm connect $sram_net
 }
 set feed [odb::dbNet_create $block sram_clock_feed]
 $feed setSigType CLOCK
@@ -165,6 +151,8 @@ $head setLocation {*}[$tree_root getLocation]
 $head setPlacementStatus PLACED
 [$head findITerm A] connect $clock_net
 [$head findITerm Y] connect $feed
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets sram_clock -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_pin_list [lmap iterm $sram_pins { pin_of $iterm }]

@@ -25,6 +25,7 @@ r12-final-revision  routing          +12.2 ps flow   0      +7.6 ps flow  74    
 r13-base-signoff    whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
 r14-record          sign-off, part   +13.3 ps        0      +8.1 ps       --        --   12,114 um2
 r15-base-record     whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
+r16-sram-tree       routing          +10.4 ps flow   0      +8.5 ps flow  --        0    --
 ==================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
