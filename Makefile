@@ -156,7 +156,7 @@ include eco/eco.mk
 MODEL_PYTHON ?= build/venv/bin/python
 CI_CHECKS    ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc handoff
+.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc release handoff handoff-views
 ci: ci-model ci-units ci-signoff ci-layout
 
 ci-model:
@@ -173,12 +173,17 @@ ci-layout: finish
 	$(MAKE) check-route check-route-test early check check-test equivalence equivalence-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack --out build/ci_slack -j $(THREADS)
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC,
-# in build/handoff/base or build/handoff/dcrc. Each corner's Liberty is
-# written in a session of its own, so that no other corner's delays leak
-# into it.
+# Hand-off views of both revisions: GDS, LEF, Liberty at each corner,
+# netlist, SPEF and SDC, in build/handoff/base and build/handoff/dcrc. Each
+# corner's Liberty is written in a session of its own, so that no other
+# corner's delays leak into it.
 HANDOFF := build/handoff/$(VARIANT)
-handoff: $(RESULTS)/6_final.gds flow/views.tcl
+handoff: dcrc-rtl
+	$(MAKE) VARIANT=base handoff-views
+	$(MAKE) VARIANT=dcrc handoff-views
+
+handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF)) $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
@@ -192,16 +197,21 @@ signoff/$(DESIGN).sources.toml: $(RESULTS)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(RESULTS)/6_final.def $@
 
 # The whole sign-off of both revisions from a clean build, the base first,
-# each with our own layout checks
+# each with our own layout checks. A release is the same with the sign-off
+# command's release bars.
+SIGNOFF_FLAGS ?=
 signoff: signoff-base signoff-dcrc
 
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-base: gds signoff/$(DESIGN).sources.toml
-	$(MAKE) check-route layout-tests layout-tests-negative equivalence
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
+	$(MAKE) check check-route layout-tests layout-tests-negative equivalence
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(THREADS)
 
 signoff-dcrc: signoff-base dcrc-rtl
 	$(MAKE) VARIANT=dcrc gds check check-route layout-tests equivalence
-	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml --out build/signoff/$(DESIGN)_dcrc -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_dcrc -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff_early
