@@ -21,7 +21,9 @@ BUILD_DIR   ?= build/$(DESIGN)
 CONFIG      ?= signoff/$(DESIGN).toml
 endif
 export FLOW_VARIANT := $(VARIANT)
-RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# Set, not defaulted: a make of one revision called from the other would
+# otherwise take the caller's exported list
+RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC   ?= constraints/func.sdc
 SIGNOFF    ?= signoff
 
