@@ -26,6 +26,7 @@ r13-base-signoff    whole sign-off   +13.3 ps        0      +8.1 ps       --    
 r14-record          sign-off, part   +13.3 ps        0      +8.1 ps       --        --   12,114 um2
 r15-base-record     whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
 r16-sram-tree       routing          +10.4 ps flow   0      +8.5 ps flow  --        0    --
+r17-base-signoff    whole sign-off   +12.0 ps        0      +8.8 ps       --        0    12,114 um2
 ==================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
