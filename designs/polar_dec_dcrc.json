@@ -81,7 +81,7 @@
       "+test=ring +revision=1 +pruning=clear,set +compare_cycles +extra=race",
       "+test=errors +revision=1 +pruning=clear,set +compare_cycles +extra=switch",
       "+test=noise +revision=1 +pruning=clear,set +compare_cycles +extra=blind",
-      "+test=ties +revision=1 +pruning=clear,set +compare_cycles",
+      "+test=ties +revision=1 +pruning=clear,set +compare_cycles +extra=release",
       "+test=core_reset +revision=1 +pruning=clear,set +compare_cycles",
       "+test=ring_reset +revision=1 +pruning=clear,set +compare_cycles",
       "+test=resets +seed=3 +revision=1 +pruning=clear,set +compare_cycles",

@@ -868,6 +868,7 @@ module polar_dec_tb;
       "blind":        test_blind();
       "switch":       test_switch();
       "race":         test_race();
+      "release":      test_release();
       default:        fail({"unknown test ", name});
     endcase
     u_ring.drain();
@@ -2129,6 +2130,102 @@ module polar_dec_tb;
                      open_old, open_new));
     note($sformatf("race: the old enable taken up to %0d cycles after the write's header, the new one from %0d; %0d and %0d of them in the open window",
                    last_old, first_new, open_old, open_new));
+  endtask
+
+  localparam int RELEASE_GROUP = 3;
+
+  // A decode that stops after the root's g has released its LLR slot there,
+  // and one that stops before it releases the slot at the stop. Three 128-LLR
+  // DCIs offered back to back from idle must take their descriptors, last
+  // beats and status words at the same cycles after no stop, after a stop past
+  // the root's g, after one before it and after two past it in a row. A slot
+  // released twice or not at all holds the beats of a later codeword back.
+  task automatic test_release();
+    string       history[4] = '{"no stop", "a stop after the root's g", "a stop before the root's g",
+                               "two stops after the root's g"};
+    int          dci = -1;
+    int          late = -1;
+    int          early = -1;
+    int          half;
+    int          stopper;
+    int          id;
+    int          first;
+    longint      reference [RELEASE_GROUP][3];
+    longint      seen [RELEASE_GROUP][3];
+    string       text;
+    bit          same;
+
+    load_set("dcrc_blind_clear", "dcrc_blind");
+    load_patterns(set_loaded);
+    for (int i = 0; i < codeword_count; i++) begin
+      if (desc_memory[i][1:0] != 2'd0)
+        continue;
+      half = n_of(desc_memory[i][1:0]) / 8;
+      if (!is_noise(i) && sts_on_memory[i][8] && dci < 0)
+        dci = i;
+      if (is_noise(i) && sts_on_memory[i][10] && int'(stop_memory[i]) >= half && late < 0)
+        late = i;
+      if (is_noise(i) && sts_on_memory[i][10] && int'(stop_memory[i]) < half && early < 0)
+        early = i;
+    end
+    if (dci < 0 || late < 0 || early < 0) begin
+      fail($sformatf("set dcrc_blind lacks a 128-LLR DCI (%0d), a stop past leaf 16 (%0d) or one before it (%0d)",
+                     dci, late, early));
+      return;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      stopper = round == 2 ? early : late;
+      for (int k = 0; k < (round == 0 ? 0 : round == 3 ? 2 : 1); k++) begin
+        id = next_id;
+        queue_codeword(stopper);
+        wait_checked();
+        checks++;
+        if (!u_checker.matched_enable.exists(id) || u_checker.matched_enable[id] != ENABLE_SET)
+          fail($sformatf("release round %0d: stop codeword id %0d was not decoded with the enable set", round, id));
+      end
+      quiet(50);
+
+      first = next_id;
+      for (int k = 0; k < RELEASE_GROUP; k++)
+        queue_codeword(dci);
+      wait_checked();
+      quiet(50);
+      for (int k = 0; k < RELEASE_GROUP; k++) begin
+        id = first + k;
+        seen[k][0] = u_source.desc_taken_cycle[id] - u_source.desc_taken_cycle[first];
+        seen[k][1] = u_source.last_beat_cycle[id] - u_source.desc_taken_cycle[first];
+        seen[k][2] = u_checker.status_cycle[id] - u_source.desc_taken_cycle[first];
+      end
+
+      // The beats of the second DCI must come while the first decodes, or a
+      // slot held too long could not delay them.
+      checks++;
+      if (u_source.last_beat_cycle[first + 1] >= u_checker.status_cycle[first])
+        fail($sformatf("release round %0d: the second DCI's last beat came at cycle %0d, after the first one's status at %0d",
+                       round, u_source.last_beat_cycle[first + 1], u_checker.status_cycle[first]));
+
+      text = "";
+      for (int k = 0; k < RELEASE_GROUP; k++)
+        text = {text, $sformatf(" %0d %0d %0d", seen[k][0], seen[k][1], seen[k][2])};
+      note($sformatf("release round %0d, after %s: descriptor, last beat and status of each DCI from the first descriptor:%s",
+                     round, history[round], text));
+      if (round == 0) begin
+        for (int k = 0; k < RELEASE_GROUP; k++)
+          for (int e = 0; e < 3; e++)
+            reference[k][e] = seen[k][e];
+      end else
+        for (int k = 0; k < RELEASE_GROUP; k++) begin
+          checks++;
+          same = 1'b1;
+          for (int e = 0; e < 3; e++)
+            same &= seen[k][e] == reference[k][e];
+          if (!same)
+            fail($sformatf("release round %0d, after %s: DCI %0d took its descriptor, last beat and status at %0d %0d %0d, after no stop at %0d %0d %0d",
+                           round, history[round], k, seen[k][0], seen[k][1], seen[k][2],
+                           reference[k][0], reference[k][1], reference[k][2]));
+        end
+    end
   endtask
 
 endmodule
