@@ -20,20 +20,38 @@ bench_files=$(field 'd["bench"]["files"]')
 # committed sets against the generator
 "$python" model/gen_cases.py --dcrc --check
 
+# The crc_prune guard must flag each of its three illegal cycles before it is trusted.
+verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module crc_prune_guard_test -Mdir "$build/guard_test" \
+  tb/crc_prune_guard.sv tb/crc_prune_guard_test.sv > "$build/guard_test.log" 2>&1 \
+  || { tail -30 "$build/guard_test.log"; exit 1; }
+for case in 1:"survivor cycle in the cycle after" 2:"push in the cycle after init" 3:"a_len 12 before a push"; do
+  log="$build/guard_test_${case%%:*}.log"
+  if "$build/guard_test/Vcrc_prune_guard_test" "+case=${case%%:*}" > "$log" 2>&1 \
+     || ! grep -q "${case#*:}" "$log" || ! grep -q "legal cycles passed" "$log"; then
+    echo "the crc_prune guard did not flag its illegal case ${case%%:*}, see $log"
+    exit 1
+  fi
+done
+echo "crc_prune guard check: flagged its three illegal cases"
+
+# The ingest and crc_prune guards are bound in here, and not in the sign-off
+# tool's build, whose bench must not reach into the design.
 echo "building in $build/obj"
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --timescale 1ns/1ps --top-module polar_dec_tb -Mdir "$build/obj" \
   -f "$files" macros/*.v tests/models/ICGx1_ASAP7_75t_R.v $bench_files \
+  tb/ingest_guard.sv tb/ingest_guard_bind.sv tb/crc_prune_guard.sv tb/crc_prune_guard_bind.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
-# run PLUSARGS LOG: 0 when the run ends in BENCH PASS and nothing else failed
+# run PLUSARGS LOG: 0 when the run ends in BENCH PASS, nothing else failed and both guards reported
 run() {
   status=0
   # shellcheck disable=SC2086
   "$build/obj/Vpolar_dec_tb" $1 "+period_ns=$period" > "$2" 2>&1 || status=$?
-  last=$(grep -v '^- ' "$2" | tail -1 || true)
-  [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$2"
+  last=$(grep -v -e '^- ' -e '^INGEST GUARD' -e '^CRC PRUNE GUARD' "$2" | tail -1 || true)
+  [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$2" \
+    && grep -q '^INGEST GUARD' "$2" && grep -q '^CRC PRUNE GUARD' "$2"
 }
 
 # must_fail NAME PLUSARGS MESSAGE: the run must fail, with MESSAGE in its log
@@ -89,7 +107,9 @@ while read -r plusargs; do
     failed=$((failed + 1))
   fi
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
+  guards=$(grep -e '^INGEST GUARD' -e '^CRC PRUNE GUARD' "$log" | awk '$1 == "INGEST" { printf "ingest %s open, ", $3 } $1 == "CRC" { printf "crc_prune %s survivor cycles (%s to %s after a take), %s pushes (from %s after init)", $4, $7, $9, $14, $18 }' || true)
   printf "%-44s %s  %s\n" "$(echo "$name" | sed 's/,revision=1,pruning=clear,set,compare_cycles//')" "$verdict" "$figures"
+  printf "%-44s       %s\n" "" "$guards"
   if [ $verdict = FAIL ]; then
     grep -m 5 -e '^ERROR' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /' || true
   fi
