@@ -324,6 +324,14 @@ test          run         what it checks
                           codeword held until 0 to 300 cycles after the write's
                           header (34 steps, one with the descriptor first). Both
                           outcomes and one open step or more must be seen.
+``release``   ``ties``    three 128-LLR DCIs of ``dcrc_blind`` back to back from idle,
+                          first after no stop, then after a noise codeword that stops
+                          past the root's g (leaf 27), after one that stops before it
+                          (leaf 15) and after two that stop past it. In every round
+                          each DCI must take its descriptor, last beat and status word
+                          at the same cycles from the first descriptor as in the first
+                          round, and the second DCI's last beat must come before the
+                          first one's status word.
 ============  ==========  ==============================================================
 
 In the ``core_reset`` test, the descriptor offered at each release is taken
@@ -338,9 +346,13 @@ Results
 generator and shows that three checks fail on bad inputs: a status cycle
 changed in a copy of ``errors_1.hex`` (``cycles of codeword id 1 ...: 2601
 2632 3034, the base 2601 2632 3024``), ``+revision=0`` on the final revision,
-and two stop leaves of one code swapped in a copy of ``dcrc_blind``. All
-twelve entries then passed on the patched RTL at ``LIST_SIZE`` = 5, and the
-cycle counts of all 434 codewords of the first passes equal the base's.
+and two stop leaves of one code swapped in a copy of ``dcrc_blind``. It also
+shows that the ``crc_prune`` guard (see the survivors below) flags each of its
+three illegal cases in a small testbench of its own. It then binds that guard
+and the ``ingest`` guard of the base into the design, which the sign-off
+tool's build cannot take, and runs the twelve entries. All twelve passed on
+the patched RTL at ``LIST_SIZE`` = 5, with both guards quiet, and the cycle
+counts of all 434 codewords of the first passes equal the base's.
 
 ====================  ======  =====================================================
 run                   result  figures (first pass, then ``dcrc_`` for the second)
@@ -355,7 +367,8 @@ run                   result  figures (first pass, then ``dcrc_`` for the second
 ``noise``, ``blind``  pass    latency 1879; ``dcrc_`` 1667; ``dcrc_false_alarms``
                               0 of ``dcrc_noise_codewords`` 36, 36 early stops at
                               17 distinct leaves
-``ties``              pass    latency 1949; ``dcrc_`` 1912
+``ties``,             pass    latency 1949; ``dcrc_`` 1912
+``release``
 ``core_reset``        pass    latency 1831; ``dcrc_`` 1938
 ``ring_reset``        pass    latency 1938; ``dcrc_`` 1938
 ``resets`` seed 3     pass    latency 1949; ``dcrc_`` 1949
@@ -368,10 +381,13 @@ The ``race`` test found the old enable taken up to 24 cycles after the write's
 header and the new one from 27 on, with 9 and 18 steps in the open window.
 In ``switch`` 7 codewords decoded with the enable clear and 9 with it set,
 each as recorded at its accept, and all 15 later descriptors were taken while
-the codeword before was in flight. The whole target took 2.7 minutes, of
-which the build took about two. ``tb/run_bench.sh`` passed all twelve base
-runs on the changed bench with the figures and guard counts of the table
-above, in 4.9 s of runs.
+the codeword before was in flight. In ``release`` the three DCIs took their
+descriptors at 0, 11 and 44 cycles, their last beats at 9, 42 and 397 and
+their status words at 441, 796 and 1151 cycles from the first descriptor, in
+all four rounds. The whole target took 3.0 minutes, of which the build took
+about two. ``tb/run_bench.sh`` passed all twelve base runs on the changed
+bench with the figures and guard counts of the table above, in 4.9 s of runs,
+and again after the ``release`` test was added (7.2 s on a loaded machine).
 
 The simulator expands a task at every call. While ``load_set`` (with the
 check of the ``dcrc_`` set) and ``load_patterns`` were expanded at each of
@@ -388,7 +404,11 @@ Sign-off
 
 ``signoff run signoff/polar_dec_dcrc.toml --only design,bench,mutants,coverage
 -j 4`` passed all four checks, with all twelve runs ending in ``BENCH PASS``
-(10.8 s of simulation in all).
+(10.8 s of simulation in all). It was run again after the ``release`` test
+was added, with the same draw of 50 mutants, change for change. All four
+checks passed again (11.1 s of simulation), and the ``release`` test now
+catches control mutant 94, which raises the control draw from 16 to 17 of 20.
+The table gives the second run.
 
 ==========  ==============  ========  ========================================
 check       result          bar       not reached
@@ -399,35 +419,104 @@ branches    542 of 544      90%       ``traceback.sv`` 335 (case) and 686
             (99.6%)                   (``cond_then``)
 mutants,    28 of 30        85%       3, 20
 all         (93.3%)
-mutants,    16 of 20        70%       91, 94, 97, 109
-control     (80%)
+mutants,    17 of 20        70%       91, 97, 109
+control     (85%)
 ==========  ==============  ========  ========================================
 
 Line numbers are those of the patched RTL. The uncovered places are the ``default`` arm of the traceback state machine
 and the clamp of the status metric, the two places of the base argued under
 Coverage above. One mutant of the full draw was set aside by the tool's RAM
-rule, and none was proved equivalent.
+rule, and none was proved equivalent. The survivors of the first run, and
+where each stands now:
 
-=========  ==========================================================================
-survivor   change
-=========  ==========================================================================
-3          ``ingest.sv:183``, ``slot_used[1]`` stuck at 0: the slot guard of the base
-           (see Survivors above)
-20         ``dec_core.sv:138``, bit 3 of ``INVALID`` inverted in ``survivor_valid``:
-           the survivor-3 compare of the base, which only the ``dec_core`` unit test
-           reaches
-91         ``crc_prune.sv:274``, ``slot_pending`` inverted as a loop condition in the
-           logic of ``crc_slot``
-94         ``tree_ctrl.sv:447``, ``released`` stuck at 0
-97         ``traceback.sv:562``, ``push`` stuck at 1 in the queue write: mutant 95 of
-           the base
-109        ``crc_prune.sv:86``, ``init`` inverted as the load condition of
-           ``frame_skip``, the kind of change of mutant 108 of the base, here in
-           the interleaver walk of ``crc_prune``
-=========  ==========================================================================
+=========  ==================================================================  ==============
+mutant     change                                                              now
+=========  ==================================================================  ==============
+3          ``ingest.sv:183``, ``slot_used[1]`` stuck at 0: the slot guard of   argued, guard
+           the base (see Survivors above)
+20         ``dec_core.sv:138``, bit 3 of ``INVALID`` inverted in               unit test only
+           ``survivor_valid``: the survivor-3 compare of the base, which only
+           the ``dec_core`` unit test reaches
+91         ``crc_prune.sv:274``, ``slot_pending`` inverted as the load         argued, guard
+           condition of ``crc_slot``
+94         ``tree_ctrl.sv:447``, ``released`` stuck at 0 in its hold term      caught by
+                                                                               ``release``
+97         ``traceback.sv:562``, ``push`` stuck at 1 in the queue write:       argued
+           mutant 95 of the base
+109        ``crc_prune.sv:86``, ``init`` inverted as the load condition of     argued, guard
+           ``frame_skip``, the kind of change of mutant 108 of the base, here
+           in the interleaver walk of ``crc_prune``
+=========  ==================================================================  ==============
 
-Mutants 91, 94 and 109 are in logic that the final revision adds or changes,
-and they have not been analysed yet.
+Mutants 91, 94 and 109 are in logic that the final revision adds or changes.
+
+Mutant 94 holds the feedback of ``released`` at 0, so the flag is high only
+in the cycle after the root's g, and a decode that stops later sends a second
+``cw_release``. That is the case for 35 of the 36 noise codewords of
+``dcrc_blind`` and for every decode that fails a CRC bit at its last leaf.
+``ingest`` moves its release pointer twice, and from then on each release
+clears the flag of the other slot, so a slot stays in use until the release
+of the codeword after it. The beats of a codeword that admission would take
+while the one before decodes then wait for that one's root g. Only the cycle
+at which the beats are taken changes, never a payload or status word, and the
+latency stays within its bound. The bench compared cycles only in the first
+pass, where the enable is clear and no decode stops, and ``blind`` plays one
+codeword at a time, so no run saw it. Note that the RTL's own assertion in
+``ingest``, that a release finds its slot in use, fires on this mutant in
+``make dcrc-bench``, but the sign-off tool reads the RTL without assertions.
+
+The ``release`` test kills it. We applied the mutant by hand to a copy of the
+patched RTL (``released <= root_release``), built it without assertions, and
+ran the ``ties`` entry. It failed in rounds 1 to 3, here with the first two
+of its four errors::
+
+    release round 1, after a stop after the root's g: DCI 2 took its descriptor, last beat and status at 44 535 1151, after no stop at 44 397 1151
+    release round 2, after a stop before the root's g: DCI 1 took its descriptor, last beat and status at 11 180 796, after no stop at 11 42 796
+
+The sign-off tool's own run of mutant 94 failed with the same four errors,
+and the unchanged RTL passes. The effect needs a codeword whose admission
+opens before its root g, as a short code gives. At N = 512 the right half of
+the tree alone takes more than 400 cycles, so admission opens only after the
+root's g.
+
+Mutant 91 inverts the load condition of ``crc_slot`` alone (``row`` and
+``check_mask`` keep theirs). We consider it equivalent. ``crc_slot`` is then
+loaded in every cycle in which ``slot_pending`` is low and held while it is
+high. ``slot_info`` and ``slot_position`` change only at a take, the cycle
+before ``slot_pending`` rises, so the mutant's ``crc_slot`` equals the
+original's in every cycle but the second after a take (the cycle in which
+``rows_pending`` is high), where it still holds the flags of the leaf before.
+``crc_slot`` is read only by the flag update of the survivor cycle. That
+cycle comes exactly 9 cycles after its leaf's take, and only information
+leaves take. After an information leaf the tree controller waits 11 bubbles
+before the next operation, so the next take is at least 12 cycles later, and
+no survivor cycle can fall two cycles after a take.
+
+Mutant 109 loads ``frame_skip`` from ``a_len`` in every cycle but the init
+cycle. We consider it equivalent, for the reason of mutant 108 of the base.
+``a_len`` is ``tb_desc[13:6]`` of the tree controller, which loads
+``tb_desc`` only at ``start``, the cycle before ``init``, so ``a_len`` holds
+from ``init`` to the next ``start``. The mutant's ``frame_skip`` therefore
+differs only in the cycle after ``init``, where it still holds the previous
+codeword's value. ``frame_skip`` is read only by ``table_keep`` when a table
+group is pushed, and ``init`` clears ``table_valid``, so no push comes in
+that cycle.
+
+``make dcrc-bench`` binds ``crc_prune_guard`` (``tb/crc_prune_guard.sv``)
+into ``crc_prune`` to check both arguments in every run, as ``ingest_guard``
+does for mutant 3. It fails a run on a survivor cycle while ``rows_pending``
+is high, on a push in the cycle after ``init`` and on a push after ``a_len``
+has changed since ``init``. It counts the survivor cycles and pushes and
+reports how close they came, so that a run which never reaches them cannot
+pass for a proof. Over the twelve entries it saw 25,310 survivor cycles, each
+exactly 9 cycles after its take, and 35,730 pushes, none earlier than 2
+cycles after ``init``, and it never fired. The ``ingest`` guard, bound into
+the same runs, counted 35,862 cycles open to beats (from 571 in
+``ring_reset`` to 16,136 in ``core_reset``) and was never needed, so the
+argument for mutant 3 holds over the final revision's traffic as well, with
+its releases at early stops. These are checks over the bench's traffic, not
+proofs. The sign-off tool's build has no guard, so mutants 91 and 109 stay
+survivors of its draw.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -438,8 +527,14 @@ What was not run
   against a cycle count of the schedule.
 * The model's tests do not replay the ``dcrc_`` sets. ``make dcrc-bench``
   compares them with the generator.
-* No stimulus or argument yet for mutants 91, 94 and 109.
-* ``tests/cases/README.rst`` does not list the ``dcrc_`` sets yet.
+* Mutants 91 and 109 were not tried with a formal tool of our own. They are
+  argued by hand and checked by ``crc_prune_guard`` over the traffic of
+  ``make dcrc-bench``. The hand-made copies of them were not simulated,
+  because the guard shows that the cycles in which they differ are never
+  read. The sign-off tool's runs of both passed every entry.
+* The ``release`` test compares the DCIs' cycles between its own rounds, not
+  with cycle counts derived from the schedule, and it uses 128-LLR codewords
+  only.
 * Gate-level runs (``gatesim``) of the final revision were not run.
 
 What is not checked
@@ -447,8 +542,10 @@ What is not checked
 
 * The mutant survivors above. Mutants 95 and 108 are argued by hand, not
   proved. Mutant 3 is argued by hand and checked over the traffic of
-  ``tb/run_bench.sh``. Mutant 19 is reached and caught in the ``dec_core``
-  unit test, but no top-level stimulus was found for it.
+  ``tb/run_bench.sh`` and, in the final revision, of ``make dcrc-bench``,
+  where mutants 91 and 109 are checked in the same way. Mutant 19 is reached
+  and caught in the ``dec_core`` unit test, but no top-level stimulus was
+  found for it.
 * The sign-off mutant and coverage checks have not been repeated at
   ``LIST_SIZE`` = 5. A run was started on the committed bench and sets, but
   it had not finished when this was written, so the tables above are those of
