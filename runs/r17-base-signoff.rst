@@ -22,8 +22,8 @@ DRC violations               0 on 77 of 384 windows   0 on 77 of 384 windows
 mutants, all and control     28 of 30, 18 of 20       28 of 30, 18 of 20
 ===========================  =======================  =======================
 
-The balanced tree adds 36 cells and takes 1.3 ps of setup slack, which
-the SRAM paths lose to the smaller lead (about 33 ps at SS in place of
-44). Hold gained 0.7 ps. The survivors are still mutants 3 and 19, argued
+The balanced tree adds 36 cells and moves setup slack by 1.3 ps and hold
+by 0.7 ps. The SRAM pins now lead the register mean by 28.9 to 38.2 ps at
+SS, against 30.2 to 57.6 ps before. The survivors are still mutants 3 and 19, argued
 in the verification document. Our own checks on this layout pass except
 the base's register skew at SS (35.6 ps), which stays pending.
