@@ -106,6 +106,15 @@ decoder, and the decoder is either idle or within the last 400 cycles of the
 codeword it is decoding; a codeword therefore waits for at most 400 decode
 cycles after its last beat.
 
+A codeword with a descriptor error ends in the cycle after its check. In
+that cycle the admission for the next codeword's beats still follows the
+schedule length counted from the pattern words that the decoder copied,
+even when the error is that the pattern is not loaded. Those words are
+whatever the pattern memory holds at that index, unknown after power-up,
+so the next codeword's beats may be taken one cycle later than after a
+loaded pattern. Software that wants exact cycles can write words 0 to 14
+of every unused pattern once after power-up, which leaves it unloaded.
+
 With ``out_ready`` and ``sts_ready`` held at 1, the status word of a 512-LLR
 codeword is taken at most 2,600 ``core_clk`` cycles after its last LLR beat,
 also when codewords are offered back to back. Back-pressure on ``out`` or

@@ -518,6 +518,31 @@ its releases at early stops. These are checks over the bench's traffic, not
 proofs. The sign-off tool's build has no guard, so mutants 91 and 109 stay
 survivors of its draw.
 
+Cycles from a random power-up state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool's gate-level runs start every register and SRAM word at
+random, and its first whole run of the final revision failed the
+``errors`` entry there: codewords 11 to 13 and four more were taken one cycle
+later than in ``errors_1.hex``. The RTL failed the same way from some random
+start states (the simulator's ``--two-state=random:N`` limited to
+``polar_dec``, seeds 3 and 5 of 6 when only the pattern SRAM was random),
+and so did the base RTL, so the final revision was not the cause. The
+decoder copies a pattern's words at decode start even when the pattern is
+not loaded, and in the one cycle after a descriptor error the admission of
+the next codeword's beats still follows the schedule length counted from
+those words (polar_dec interface, Flow control and throughput). The ``errors`` set names
+patterns 14 and 15, which it leaves unloaded, so their never-written words
+decided that cycle.
+
+The ``errors`` test now writes words 1 to 14 of every pattern that it
+leaves unloaded, which keeps them unloaded (it checks ``PAT_VALID``) and
+gives them known contents. ``make dcrc-cycles`` wrote ``errors_1.hex``
+again, and no other cycle file changed. The base RTL then gave the same
+cycles in all twelve entries from four random start states of the whole
+bench (``--two-state=random:1`` to ``4``), and the base runs of
+``tb/run_bench.sh`` kept their figures (``errors`` latency 1598).
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
@@ -535,7 +560,6 @@ What was not run
 * The ``release`` test compares the DCIs' cycles between its own rounds, not
   with cycle counts derived from the schedule, and it uses 128-LLR codewords
   only.
-* Gate-level runs (``gatesim``) of the final revision were not run.
 
 What is not checked
 -------------------

@@ -1304,6 +1304,19 @@ module polar_dec_tb;
     note($sformatf("errors: %0d good, %0d length, %0d size, %0d unloaded, %0d count",
                    kinds[0], kinds[1], kinds[2], kinds[3], kinds[4]));
     load_patterns(set_loaded);
+
+    // The decoder copies a pattern's words at decode start even when the
+    // pattern is not loaded, and the schedule length counted from them can
+    // delay the next codeword's beats by one cycle. Words 1 to 14 of every
+    // pattern left unloaded get known contents, so that the cycles compared
+    // with the base do not follow the SRAMs' power-up state.
+    for (int p = 0; p < 16; p++)
+      if (!set_loaded[p])
+        for (int w = 1; w < 15; w++)
+          write_pattern_word(p, w, pattern_memory[16 * p + w]);
+    u_ring.drain();
+    check_register("PAT_VALID after the unloaded patterns' words", ADDRESS_PAT_VALID, {16'h0000, set_loaded});
+
     for (int i = 0; i < codeword_count; i++)
       queue_codeword(i);
     wait_checked();
