@@ -289,7 +289,7 @@ diff -ruN a/rtl/crc_prune.sv b/rtl/crc_prune.sv
 +  // few XORs. A payload bit that comes after c[A+k] in decoding order never
 +  // feeds p[k].
 +  logic [23:0]  parity [L];
-+  logic         flag [L];
++  logic [L-1:0] flag;
 +  logic [3:0]   expected [L];
 +  logic [3:0]   depend [4];
 +
@@ -310,7 +310,7 @@ diff -ruN a/rtl/crc_prune.sv b/rtl/crc_prune.sv
 +
 +  // Survivor cycle
 +  logic [23:0] parity_next [L];
-+  logic        flag_next [L];
++  logic [L-1:0] flag_next;
 +
 +  for (genvar i = 0; i < L; i++) begin : g_survivor
 +    logic [PW-1:0] source;
