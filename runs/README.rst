@@ -7,27 +7,28 @@ flow's own estimate (marked ``flow``). Overflow counts global-routing edges
 over capacity after the last repair, DRC the detailed router's violations,
 and area the standard-cell area.
 
-==================  ===============  ==============  =====  ============  ========  ===  ============
-run                 stage reached    setup WNS (SS)  TNS    hold (FF)     overflow  DRC  cell area
-==================  ===============  ==============  =====  ============  ========  ===  ============
-r01-l8-trial        placement        +39.9 ps flow   0      --            --        --   18,058 um2
-r02-l4-trial        placement        +50.3 ps flow   0      --            --        --   8,926 um2
-r03-first-routing   sign-off, part   +24.7 ps        0      +7.4 ps       10        0    --
-r04-sram-clock      routing          +15.4 ps flow   0      +7.7 ps flow  --        0    --
-r05-full-signoff    whole sign-off   +23.0 ps        0      +7.2 ps       5         0    9,027 um2
-r06-power-grid      routing          +16.4 ps flow   0      +8.1 ps flow  10        0    --
-r07-signoff-pass    whole sign-off   +24.3 ps        0      +7.8 ps       10        0    9,034 um2
-r08-l5-l6-trial     placement        +38.8 ps flow   0      --            --        --   11,942 um2
-r09-l5-freeze       floorplan        --              --     --            --        --   --
-r10-clock-estimates routing          +21.4 ps flow   0      +9.2 ps flow  --        0    --
-r11-clock-wires     routing          --              --     --            --        0    --
-r12-final-revision  routing          +12.2 ps flow   0      +7.6 ps flow  74        0    12,916 um2
-r13-base-signoff    whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
-r14-record          sign-off, part   +13.3 ps        0      +8.1 ps       --        --   12,114 um2
-r15-base-record     whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
-r16-sram-tree       routing          +10.4 ps flow   0      +8.5 ps flow  --        0    --
-r17-base-signoff    whole sign-off   +12.0 ps        0      +8.8 ps       --        0    12,114 um2
-==================  ===============  ==============  =====  ============  ========  ===  ============
+====================  ===============  ==============  =====  ============  ========  ===  ============
+run                   stage reached    setup WNS (SS)  TNS    hold (FF)     overflow  DRC  cell area
+====================  ===============  ==============  =====  ============  ========  ===  ============
+r01-l8-trial          placement        +39.9 ps flow   0      --            --        --   18,058 um2
+r02-l4-trial          placement        +50.3 ps flow   0      --            --        --   8,926 um2
+r03-first-routing     sign-off, part   +24.7 ps        0      +7.4 ps       10        0    --
+r04-sram-clock        routing          +15.4 ps flow   0      +7.7 ps flow  --        0    --
+r05-full-signoff      whole sign-off   +23.0 ps        0      +7.2 ps       5         0    9,027 um2
+r06-power-grid        routing          +16.4 ps flow   0      +8.1 ps flow  10        0    --
+r07-signoff-pass      whole sign-off   +24.3 ps        0      +7.8 ps       10        0    9,034 um2
+r08-l5-l6-trial       placement        +38.8 ps flow   0      --            --        --   11,942 um2
+r09-l5-freeze         floorplan        --              --     --            --        --   --
+r10-clock-estimates   routing          +21.4 ps flow   0      +9.2 ps flow  --        0    --
+r11-clock-wires       routing          --              --     --            --        0    --
+r12-final-revision    routing          +12.2 ps flow   0      +7.6 ps flow  74        0    12,916 um2
+r13-base-signoff      whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
+r14-record            sign-off, part   +13.3 ps        0      +8.1 ps       --        --   12,114 um2
+r15-base-record       whole sign-off   +13.3 ps        0      +8.1 ps       --        0    12,114 um2
+r16-sram-tree         routing          +10.4 ps flow   0      +8.5 ps flow  --        0    --
+r17-base-signoff      whole sign-off   +12.0 ps        0      +8.8 ps       --        0    12,114 um2
+r18-dcrc-first        sign-off, fail   --              --     --            --        0    --
+====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
 holds the figures of the last recorded whole run.

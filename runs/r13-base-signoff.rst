@@ -1,5 +1,5 @@
 r13-base-signoff: the whole sign-off of the base at LIST_SIZE 5
-==============================================================
+===============================================================
 
 The base layout of the flow at commit ``5ab91ad`` (rebuilt bit for bit by
 the flow at ``51ea36b``: the final DEFs have the same checksum) went through

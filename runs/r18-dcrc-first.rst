@@ -1,5 +1,5 @@
-r18-dcrc-first-signoff: the final revision's first whole sign-off
-==================================================================
+r18-dcrc-first: the final revision's first whole sign-off
+=========================================================
 
 The final revision's layout of ``r16-sram-tree`` (87,589 synthesized cells,
 final DEF MD5 ``fc3611b6...``) ran through the whole sign-off with
