@@ -27,7 +27,7 @@ L-core area                       21,518 um2   27,722 um2   32,012 um2   40,437 
 die (bounding box)                204.98 x     231.77 x     248.62 x     --
                                   136.62 um    154.44 um    165.78 um
 utilization, placed               54.7%        54.5%        55.6%        54.8%
-setup WNS at SS, global place    --           +13.1 ps     -76.1 ps     --
+setup WNS at SS, global place     --           +13.1 ps     -76.1 ps     --
 setup WNS at SS, placed           +50.3 ps     +38.8 ps     +40.8 ps     +39.9 ps
 ================================  ===========  ===========  ===========  ===========
 
