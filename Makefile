@@ -178,11 +178,13 @@ ci-layout: finish
 # Hand-off views of both revisions: GDS, LEF, Liberty at each corner,
 # netlist, SPEF and SDC, in build/handoff/base and build/handoff/dcrc. Each
 # corner's Liberty is written in a session of its own, so that no other
-# corner's delays leak into it.
+# corner's delays leak into it, and the LEF's obstructions leave the notch
+# free.
 HANDOFF := build/handoff/$(VARIANT)
 handoff: dcrc-rtl
 	$(MAKE) VARIANT=base handoff-views
 	$(MAKE) VARIANT=dcrc handoff-views
+	sh tests/cases/lef_notch/run.sh build/handoff/base/polar_dec.lef
 
 handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 	rm -rf $(HANDOFF)
@@ -191,6 +193,7 @@ handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF)) $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) flow/lef_notch.py $(HANDOFF)/$(DESIGN).lef flow/settings.tcl
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	ls $(HANDOFF)
 
