@@ -151,40 +151,18 @@ noise-only codewords each at N = 128, 256 and 512, with Es/N0 from -4 to
 alarm, at several leaves of each length. Good codewords at Es/N0 = 6 dB give
 the base's payload and status words.
 
-The patched RTL was run on the top-level testbench as it stood for
-``LIST_SIZE`` = 5, and so was the base RTL, with the same bench and case
-sets. The base passed all twelve runs.
-
-=====================  ==========================  ===========================================
-run                    patched, enable clear       note
-=====================  ==========================  ===========================================
-workload, stalls (2),  every codeword and status   the only error is the ``ID`` check, which
-backpressure, errors,  as the base, the same run   expects revision 0
-noise, ties, sweep,    length in cycles and the
-core_reset,            same latency figures
-ring_reset
-ring, resets           fail                        these runs write ``CONTROL`` with bit 0 set,
-                                                   and ``basic`` codeword 6, which fails its
-                                                   CRC, then stops early with no payload; the
-                                                   bench expects its payload word and loses
-                                                   step from there
-=====================  ==========================  ===========================================
-
-With pruning enabled, a copy of the bench that writes ``CONTROL`` bit 0
-before loading the patterns and expects no payload word for an early-stopped
-codeword was run against case sets that the model wrote with
-``crc_pruning=True``. It was built with assertions on. The ``workload``,
-``stalls`` (seed 1), ``backpressure``, ``errors`` and ``noise`` runs checked
-173 codewords, all 36 of the ``noise`` run by their early-stop status word,
-with no error but the ``ID`` revision. The ``ties`` set cannot be built with
-pruning on, because its search for a saturated path metric finds none.
+The top-level testbench runs every base test on the final revision twice,
+first with ``CONTROL`` bit 0 held clear and then with it set, against case
+sets that the model wrote with and without pruning. In the first pass every
+codeword must leave at the same descriptor, last-beat and status cycles as
+on the base RTL, and in the second every early stop must match the model.
+Four tests of its own follow: blind decoding with the false-alarm count,
+the enable switched between back-to-back codewords, a ``CONTROL`` write
+racing a descriptor accept, and the release of the LLR slot after early
+stops. The polar_dec verification document (Final revision) lists the runs,
+their figures, the mutants and the coverage.
 
 The ``dec_core`` unit test passed at ``LIST_SIZE`` 4 and 8 with ``CONTROL``
-bit 0 cleared in a copy of its cases. With its own cases, in which 17 of 30
-codewords have bit 0 set, it fails at the first such codeword, as expected.
-The ``traceback`` unit test passed at every ``LIST_SIZE`` from 4 to 8.
-Verilator's lint is clean at ``LIST_SIZE`` 4, 5 and 8 but for the unused
-signals and parameters of the base.
-
-Not yet done: synthesis and timing of the patched RTL, its cell count, and
-the bench's own comparisons for the final revision.
+bit 0 cleared in a copy of its cases, and the ``traceback`` unit test at
+every ``LIST_SIZE`` from 4 to 8. Verilator's lint is clean at ``LIST_SIZE``
+4, 5 and 8 but for the unused signals and parameters of the base.

@@ -162,21 +162,23 @@ clock           function mode        shift mode  uncertainty (setup, hold)      
 ==============  ===================  ==========  =================================  =========================
 
 ``core_clk`` is timed at the slow corner (SS, 0.63 V, 100 C), where it must
-reach 1.1 GHz. Each clock has one balanced tree inside the block. On the
-extracted layouts (runs ``r11-clock-wires`` and ``r12-final-revision``):
+reach 1.1 GHz. Each clock has one balanced tree inside the block, and the
+SRAM clock pins a balanced tree of their own that leads the registers. On
+the extracted layouts (run ``r16-sram-tree``):
 
-================================  ===========  ==============  ===========
-``core_clk``                      base         final revision  our target
-================================  ===========  ==============  ===========
-insertion delay, SS               284.3 ps     267.0 ps        303 ps
-register skew, SS                 35.4 ps      14.9 ps         30 ps
-register skew, FF                 27.9 ps      18.6 ps         30 ps
-================================  ===========  ==============  ===========
+==================================  =============  ===============  =============
+``core_clk``                        base           final revision   our target
+==================================  =============  ===============  =============
+insertion delay, SS                 283.8 ps       269.2 ps         303 ps
+register skew, SS                   35.6 ps        16.5 ps          30 ps
+register skew, FF                   28.0 ps        18.3 ps          30 ps
+SRAM clock ahead of the mean, SS    28.9-38.2 ps   22.7-48.3 ps     20-60 ps
+SRAM clock ahead of the mean, FF    15.6-25.7 ps   10.2-29.5 ps     10-35 ps
+==================================  =============  ===============  =============
 
-The base's skew at SS misses our target, and in both revisions the SRAM
-clock pins lead the register mean by more than our window at the fast
-corner. These misses stand open with their figures. Sign-off's setup and
-hold, which time the same trees, pass (``r11-clock-wires``).
+The base's register skew at SS misses our target by 5.6 ps and stands open
+with its figure. Sign-off's setup and hold, which time the same trees,
+pass on both revisions.
 
 Both resets are active low and may be asserted asynchronously. Each is
 released through a two-stage synchronizer in its own domain, so the parent
@@ -271,9 +273,9 @@ ports                                      inside the block
 ``scan_mode``                              the outputs of both reset synchronizers
 =========================================  ================================================================
 
-``make handoff`` writes the views of the base into ``build/handoff/base``,
-and ``make handoff VARIANT=dcrc`` those of the final revision into
-``build/handoff/dcrc``. The file names are the same for both revisions.
+``make handoff`` writes the views of the base into ``build/handoff/base``
+and those of the final revision into ``build/handoff/dcrc``. The file names
+are the same for both revisions.
 
 =======================  ================================================  =======================
 file                     contents                                          corner
@@ -299,8 +301,10 @@ corner's delays leak into it. The session reads the function-mode SDC with
 arc of the model and the parent gives its own drivers. It times the
 propagated clocks with the extracted parasitics read back. The SRAMs have
 one typical view, which serves both corners (see below). The LEF's size is
-the bounding box. In the hand-off of the ``LIST_SIZE`` = 4 layout its
-obstructions left the notch free. The shift-mode constraints are not part of
+the bounding box. The abstract writer obstructs the notch on every layer,
+so ``flow/lef_notch.py`` cuts each obstruction back to the L and stops if a
+pin shape reaches into the notch, which leaves the notch to the parent. The
+routed GDS of both revisions has no shape in the notch. The shift-mode constraints are not part of
 the hand-off, and the parent's test timing takes them from
 ``constraints/shift.sdc``. No hand-off of the ``LIST_SIZE`` = 5 layouts has
 been written yet.
