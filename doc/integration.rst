@@ -66,9 +66,9 @@ L-shaped core area                   27,722.1 um2
 
 The outline is frozen in the flow settings, and the floorplan check fails a
 layout whose die or notch differs. The final revision's layout came out with
-the base's outline, pin sides and macro orientations (run
-``r12-final-revision``), and its sign-off configuration compares its pins and
-outline with those of the base layout.
+the base's outline, pin sides and macro orientations, and its sign-off's
+``frozen`` check found no change of pins or outline against the base's
+routed layout (run ``r19-dcrc-signoff``).
 
 Pins
 ----
@@ -304,18 +304,19 @@ one typical view, which serves both corners (see below). The LEF's size is
 the bounding box. The abstract writer obstructs the notch on every layer,
 so ``flow/lef_notch.py`` cuts each obstruction back to the L and stops if a
 pin shape reaches into the notch, which leaves the notch to the parent. The
-routed GDS of both revisions has no shape in the notch. The shift-mode constraints are not part of
-the hand-off, and the parent's test timing takes them from
-``constraints/shift.sdc``. No hand-off of the ``LIST_SIZE`` = 5 layouts has
-been written yet.
+routed GDS of both revisions has no shape in the notch. The shift-mode
+constraints are not part of the hand-off, and the parent's test timing takes
+them from ``constraints/shift.sdc``.
 
-The last whole sign-off recorded is ``r07-signoff-pass`` at ``LIST_SIZE`` =
-4: setup slack +24.3 ps at SS, hold slack +7.8 ps at FF, and all 42 slack
-items, the port budgets of both modes among them, passed. At 5 the flow's
-own estimates after global routing are +10.5 ps setup and +8.6 ps hold for
-the base, and +12.2 ps and +7.6 ps for the final revision
-(``r12-final-revision``). No whole sign-off at 5 has been recorded for
-either revision.
+Both revisions passed the whole sign-off, and all 42 slack items, the port
+budgets of both modes among them, passed in each.
+
+==================  ======================  ======================
+figure              base (``r17``)          final (``r19``)
+==================  ======================  ======================
+setup slack, SS     +12.0 ps                +14.2 ps
+hold slack, FF      +8.8 ps                 +7.6 ps
+==================  ======================  ======================
 
 Power and supply
 ----------------
@@ -347,15 +348,14 @@ for each 128x64 and 2.0 mW for the 256x32, which at 5 makes 20 x 1.2 + 2 x
 top of these figures, about 6 mW for a 32x46 register file, so each SRAM
 draws some 9 mA.
 
-===========================  ==========================  ================================
-figure                       ``LIST_SIZE`` = 4           ``LIST_SIZE`` = 5, both revisions
-                             (``r07-signoff-pass``)
-===========================  ==========================  ================================
-power at the workload        149.63 mW (estimate),       not yet measured
-                             139.7 mW of it SRAM power
-static IR drop, worst rail   2.67% (estimate)            not yet measured
-feed points, VDD and VSS     113 and 117                 140 and 144 (base layout)
-===========================  ==========================  ================================
+===========================  ==========================  ==========================
+figure                       base (``r17``)              final (``r19``)
+===========================  ==========================  ==========================
+power at the workload        174.1 mW (estimate),        175.5 mW (estimate),
+                             161.6 mW of it SRAM power   161.6 mW of it SRAM power
+static IR drop, VDD and VSS  2.69%, 2.30% (estimate)     2.69%, 2.30% (estimate)
+feed points, VDD and VSS     140 and 144                 140 and 144
+===========================  ==========================  ==========================
 
 Scan
 ----
@@ -376,22 +376,18 @@ parity from the netlist in the same way, since the chains differ in length.
 In the layout each ``scan_out`` is driven by the last flop of its chain, so
 it toggles in function mode, where the RTL ties it to 0.
 
-=========================  ============================  ============================
-chains                     flops each, base at 5         clock
-=========================  ============================  ============================
-0, 1, 3 to 6, 8 to 11,     735                           ``core_clk``
-13, 14
-2, 7, 12                   734                           ``core_clk``
-15                         507                           ``ring_clk``
-total                      11,529                        both
-=========================  ============================  ============================
+=========================  ==================  ==================  ============
+chains                     flops, base         flops, final        clock
+=========================  ==================  ==================  ============
+0 to 14                    734 or 735          773 or 774          ``core_clk``
+15                         507                 507                 ``ring_clk``
+total                      11,529              12,111              both
+=========================  ==================  ==================  ============
 
-These lengths are those of the base layout's scan report. The final
-revision has 12,115 registers against the base's 11,533 (``r12-final-revision``),
-and its chain lengths have not been recorded. Only shift has been
-simulated: at ``LIST_SIZE`` = 4 every chain shifted through 8,934 flops in
-690 cycles (``r07-signoff-pass``). The shift test has not yet been
-recorded at 5, and no capture pattern has been run.
+These lengths are those of each layout's netlist as the shift test traces
+it (``make scan-test``), and every chain of both revisions shifted its
+pattern through (863 and 902 cycles of the test). No capture pattern has
+been run.
 
 What rests on the SRAMs' typical views
 --------------------------------------
