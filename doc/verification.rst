@@ -146,7 +146,8 @@ Mutants
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic, and a mutant is caught when a run fails or hangs. Mutants that change
 only a RAM's idle pins, unused reads or the order of words are set aside and
-redrawn. The last completed run, at ``LIST_SIZE`` = 4, gave:
+redrawn. The whole sign-off of the base at ``LIST_SIZE`` = 5
+(``r17-base-signoff``) gave:
 
 =====================  ======  ======  =====  =========
 draw                   caught  total   bar    survivors
@@ -234,7 +235,7 @@ twelve runs. The bar is 90% of each.
 ==========  =======  =====  ========
 measure     covered  total  per cent
 ==========  =======  =====  ========
-lines       988      990    99.8
+lines       1007     1009   99.8
 branches    488      490    99.6
 ==========  =======  =====  ========
 
@@ -570,10 +571,6 @@ What is not checked
   where mutants 91 and 109 are checked in the same way. Mutant 19 is reached
   and caught in the ``dec_core`` unit test, but no top-level stimulus was
   found for it.
-* The sign-off mutant and coverage checks have not been repeated at
-  ``LIST_SIZE`` = 5. A run was started on the committed bench and sets, but
-  it had not finished when this was written, so the tables above are those of
-  ``LIST_SIZE`` = 4.
 * The ``dense`` and ``strong`` sets have no codeword that passes the CRC, so
   they test the winner choice only by metric.
 * Scan mode and ``scan_en`` are held at 0 in every run.
