@@ -55,8 +55,9 @@ Findings
      - Check survivors after the sort; a failing path gets a sticky flag that
        forces its candidates to the maximum metric; early stop when all are
        flagged.
-     - the final revision's bench (noise-only codewords, false-alarm count);
-       not written yet, because the final revision is not built yet
+     - the final revision's ``noise`` run with the ``blind`` test: 0 false
+       alarms in 36 noise-only codewords, early stops at 17 distinct leaves
+       (``make dcrc-bench``); its whole sign-off (``r19-dcrc-signoff``)
    * - R5
      - A 16-word pattern load in back-to-back ring frames delivers a word
        every 3 ring cycles, faster than a four-phase handshake, and the ring
@@ -81,8 +82,9 @@ Findings
      - serious
      - CONTROL writes cross in the FIFO of R5 into a core-side copy, sampled
        when a descriptor is accepted and carried with the codeword.
-     - bench run ``ring`` (the reserved bit toggled in flight); sign-off
-       crossings
+     - bench run ``ring`` (the reserved bit toggled in flight); the final
+       revision's ``race`` and ``switch`` tests; sign-off crossings on both
+       revisions (``r17-base-signoff``, ``r19-dcrc-signoff``)
    * - R8
      - The status metric reads 0 in almost every decode, because the best
        path is normalized to 0 at each step.
@@ -191,7 +193,8 @@ Findings
        its read-back model; a run of the final revision alone changes it
        between codewords. A codeword keeps the enable sampled at its
        descriptor.
-     - the final revision's bench runs (``doc/verification.rst``)
+     - the final revision's bench runs, whose first passes match the base's
+       cycles in all codewords (polar_dec verification, Final revision)
    * - C3
      - The reserve blockage was made by the floorplan stage, so a final
        revision placed from the floorplan checkpoint kept it, and its extra
@@ -200,7 +203,8 @@ Findings
      - The blockage is made in the base's global placement and removed before
        legalization; the final revision has its own density (0.66) and none.
      - the final revision's placement: 58.0% of the L-core, lower arm 52.6%,
-       upper arm 50.2%, no reserve zone (``r12-final-revision``)
+       upper arm 50.2%, no reserve zone (``r12-final-revision``); 57.8% in
+       the signed-off layout (``r19-dcrc-signoff``)
    * - C4
      - The plan's macro area was that of eight paths and the outline that of
        four, so keeping the freeze would run the base at about 61%.
