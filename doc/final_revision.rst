@@ -166,3 +166,20 @@ The ``dec_core`` unit test passed at ``LIST_SIZE`` 4 and 8 with ``CONTROL``
 bit 0 cleared in a copy of its cases, and the ``traceback`` unit test at
 every ``LIST_SIZE`` from 4 to 8. Verilator's lint is clean at ``LIST_SIZE``
 4, 5 and 8 but for the unused signals and parameters of the base.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The final revision starts from the base's floorplan and power grid, so the
+outline, pins, macros, taps and grid are the base's. It is placed at a
+density of 0.66 without the base's reserve blockage, which the base adds
+only in its global placement. It has 87,979 synthesized cells, 10.1% over
+the base, and fills 57.8% of the L-shaped core. Its whole sign-off passed
+with +14.2 ps of setup slack at SS and +7.6 ps of hold slack at FF, and the
+sign-off's ``frozen`` check found no change of pins or outline against the
+base's routed layout (``r19-dcrc-signoff``).
+
+The fail flags of ``crc_prune`` are a packed vector. As an unpacked array
+of single bits, synthesis and the sign-off's RTL reader numbered them in
+opposite orders, and the register check paired each flag with the wrong
+one (``r18-dcrc-first``).
