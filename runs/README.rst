@@ -29,6 +29,7 @@ r16-sram-tree         routing          +10.4 ps flow   0      +8.5 ps flow  --  
 r17-base-signoff      whole sign-off   +12.0 ps        0      +8.8 ps       --        0    12,114 um2
 r18-dcrc-first        sign-off, fail   --              --     --            --        0    --
 r19-dcrc-signoff      whole sign-off   +14.2 ps        0      +7.6 ps       --        0    13,055 um2
+r20-release           whole sign-off   +12.0 / +14.2   0      +8.8 / +7.6   --        0    --
 r21-drc-seeds         sign-off, part   --              --     --            --        0    --
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
