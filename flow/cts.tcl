@@ -95,7 +95,7 @@ proc mean_arrival {pins} {
 }
 
 set sram_clock_lead 40
-set sram_chain_cell BUFx4_ASAP7_75t_L
+set sram_chain_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_pins {}
 set macro_names [dict create]
 foreach pair $macro_clocks {
@@ -159,12 +159,17 @@ set sram_pin_list [lmap iterm $sram_pins { pin_of $iterm }]
 set arrival [mean_arrival $sram_pin_list]
 puts [format "cts: SRAM tree alone at %.1f ps, target %.1f" $arrival $target]
 
-# Lengthen the chain beside the SRAM root while the pins stay early
+# Lengthen the chain beside the SRAM root while the pins stay early. Each
+# link takes the buffer size that brings the pins nearest the target, and
+# a link that leaves them further off than before is taken out again. A
+# BUFx4 link alone takes about 28 ps: in the final revision it left the
+# latest SRAM pin 20 ps ahead of the register mean after routing, and
+# without it the earliest came 62 ps ahead, both at the window's edges.
 set links 0
 set last_net $feed
 while {$arrival < $target - 10 && $links < 16} {
   incr links
-  set link [odb::dbInst_create $block [$db findMaster $sram_chain_cell] sram_clock_chain_$links]
+  set link [odb::dbInst_create $block [$db findMaster [lindex $sram_chain_cells 0]] sram_clock_chain_$links]
   $link setLocation {*}$center
   $link setPlacementStatus PLACED
   set link_net [odb::dbNet_create $block sram_clock_link_$links]
@@ -172,9 +177,29 @@ while {$arrival < $target - 10 && $links < 16} {
   [$root findITerm A] connect $link_net
   [$link findITerm A] connect $last_net
   [$link findITerm Y] connect $link_net
-  set last_net $link_net
+  set previous $arrival
+  set best {}
+  foreach cell $sram_chain_cells {
+    $link swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sram_pin_list] - $target)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $cell]
+    }
+  }
+  $link swapMaster [$db findMaster [lindex $best 1]]
   estimate_parasitics -placement
   set arrival [mean_arrival $sram_pin_list]
+  if {abs($arrival - $target) > abs($previous - $target)} {
+    [$root findITerm A] connect $last_net
+    odb::dbInst_destroy $link
+    odb::dbNet_destroy $link_net
+    incr links -1
+    estimate_parasitics -placement
+    set arrival [mean_arrival $sram_pin_list]
+    break
+  }
+  set last_net $link_net
 }
 global_connect
 set arrivals [lmap pin $sram_pin_list { get_property $pin arrival_max_rise }]
