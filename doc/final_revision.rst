@@ -175,9 +175,12 @@ outline, pins, macros, taps and grid are the base's. It is placed at a
 density of 0.66 without the base's reserve blockage, which the base adds
 only in its global placement. It has 87,979 synthesized cells, 10.1% over
 the base, and fills 57.8% of the L-shaped core. Its whole sign-off passed
-with +14.2 ps of setup slack at SS and +7.6 ps of hold slack at FF, and the
+with +16.4 ps of setup slack at SS and +8.5 ps of hold slack at FF, and the
 sign-off's ``frozen`` check found no change of pins or outline against the
-base's routed layout (``r19-dcrc-signoff``).
+base's routed layout (``r23-clock-signoff``). The leaf units' clock gate
+takes its clock from an earlier net than the tree builder gave it, which
+brought the register skew from 30.3 to 24.0 ps at SS
+(``r22-clock-balance``).
 
 The fail flags of ``crc_prune`` are a packed vector. As an unpacked array
 of single bits, synthesis and the sign-off's RTL reader numbered them in

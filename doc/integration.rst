@@ -68,7 +68,7 @@ The outline is frozen in the flow settings, and the floorplan check fails a
 layout whose die or notch differs. The final revision's layout came out with
 the base's outline, pin sides and macro orientations, and its sign-off's
 ``frozen`` check found no change of pins or outline against the base's
-routed layout (run ``r19-dcrc-signoff``).
+routed layout (run ``r23-clock-signoff``).
 
 Pins
 ----
@@ -164,21 +164,17 @@ clock           function mode        shift mode  uncertainty (setup, hold)      
 ``core_clk`` is timed at the slow corner (SS, 0.63 V, 100 C), where it must
 reach 1.1 GHz. Each clock has one balanced tree inside the block, and the
 SRAM clock pins a balanced tree of their own that leads the registers. On
-the extracted layouts (run ``r16-sram-tree``):
+the extracted layouts (run ``r23-clock-signoff``):
 
 ==================================  =============  ===============  =============
 ``core_clk``                        base           final revision   our target
 ==================================  =============  ===============  =============
-insertion delay, SS                 283.8 ps       269.2 ps         303 ps
-register skew, SS                   35.6 ps        16.5 ps          30 ps
-register skew, FF                   28.0 ps        18.3 ps          30 ps
-SRAM clock ahead of the mean, SS    28.9-38.2 ps   22.7-48.3 ps     20-60 ps
-SRAM clock ahead of the mean, FF    15.6-25.7 ps   10.2-29.5 ps     10-35 ps
+insertion delay, SS                 274.4 ps       283.7 ps         303 ps
+register skew, SS                   27.6 ps        24.0 ps          30 ps
+register skew, FF                   26.0 ps        21.7 ps          30 ps
+SRAM clock ahead of the mean, SS    28.8-37.7 ps   34.6-45.7 ps     20-60 ps
+SRAM clock ahead of the mean, FF    15.0-25.4 ps   19.4-29.7 ps     10-35 ps
 ==================================  =============  ===============  =============
-
-The base's register skew at SS misses our target by 5.6 ps and stands open
-with its figure. Sign-off's setup and hold, which time the same trees,
-pass on both revisions.
 
 Both resets are active low and may be asserted asynchronously. Each is
 released through a two-stage synchronizer in its own domain, so the parent
@@ -312,10 +308,10 @@ Both revisions passed the whole sign-off, and all 42 slack items, the port
 budgets of both modes among them, passed in each.
 
 ==================  ======================  ======================
-figure              base (``r17``)          final (``r19``)
+figure              base (``r23``)          final (``r23``)
 ==================  ======================  ======================
-setup slack, SS     +12.0 ps                +14.2 ps
-hold slack, FF      +8.8 ps                 +7.6 ps
+setup slack, SS     +16.1 ps                +16.4 ps
+hold slack, FF      +8.3 ps                 +8.5 ps
 ==================  ======================  ======================
 
 Power and supply
@@ -349,7 +345,7 @@ top of these figures, about 6 mW for a 32x46 register file, so each SRAM
 draws some 9 mA.
 
 ===========================  ==========================  ==========================
-figure                       base (``r17``)              final (``r19``)
+figure                       base (``r23``)              final (``r23``)
 ===========================  ==========================  ==========================
 power at the workload        174.1 mW (estimate),        175.5 mW (estimate),
                              161.6 mW of it SRAM power   161.6 mW of it SRAM power

@@ -404,7 +404,10 @@ builder would put them on a macro tree of its own some 150 ps ahead of the
 registers. They get a tree of their own instead, a root buffer amid them and
 a tree that the builder balances over their clock pins alone, fed from
 beside the register tree's root buffer through a delay chain that the flow
-lengthens until the pins arrive about 40 ps before the register mean. A
+lengthens until the pins arrive about 40 ps before the register mean. Each
+link of the chain takes the buffer size that brings the pins nearest that
+aim, because one BUFx4 link moves them by about 28 ps, too coarse for a
+window 40 ps wide once the pins spread over 10 ps. A
 first tree of one buffer beside each SRAM, all wired straight to the root,
 spread the pins over 27 ps once routed, more than the fast corner's window
 below, and the balanced tree brought that to about 9 ps. Every SRAM input
@@ -413,6 +416,17 @@ same 40 ps, which saves hold buffers. The 40 ps comes out of the address,
 data and enable setup paths into the SRAMs, which start at registers with
 little logic before them, and goes to the read path, whose cycle through the
 crossbar is full.
+
+The builder balances the branches behind the clock gates by its own wire
+estimate. Behind some gates, such as the f/g input gates of paths 0 and 3
+in the base, the branch's root net fans out to ten leaf buffers over about
+45 um, and there the routed wires made the branch 18 to 20 ps later than
+the register mean. Global routing already shows this, so the global-routing
+stage measures every gated branch with the routed estimate and moves a
+gate's clock input to an earlier net of its own gating domain within 20 um
+where that lowers the register skew. A gate never moves under another
+gate's enable. The stage writes what it measured and moved to
+``reports/clock_balance.rpt``.
 
 ==========================================  ==========================
 target                                      value

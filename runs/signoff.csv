@@ -1,19 +1,19 @@
 name,figure,value
 polar_dec,bench_n512_interval_cycles,1451
 polar_dec,bench_n512_latency_cycles,1949
-polar_dec,cell_area_um2,12113.8
+polar_dec,cell_area_um2,12116.3
 polar_dec,core_area_um2,34144.5
 polar_dec,die_area_um2,35794.2
 polar_dec,excepted_endpoints,360
 polar_dec,exceptions,16
-polar_dec,hold_slack_ns,0.008769
+polar_dec,hold_slack_ns,0.008338
 polar_dec,max_delays_ns,5.909
 polar_dec,period_ns,0.909
-polar_dec,power_mw,174.073
-polar_dec,setup_slack_ns,0.012011
+polar_dec,power_mw,174.071
+polar_dec,setup_slack_ns,0.016061
 polar_dec,synth_cells,79923
 polar_dec,timed_endpoints,50056
-polar_dec,wire_length_um,530846
+polar_dec,wire_length_um,530278
 polar_dec_dcrc,bench_dcrc_early_stops,36
 polar_dec_dcrc,bench_dcrc_false_alarms,0
 polar_dec_dcrc,bench_dcrc_n512_interval_cycles,1451
@@ -22,16 +22,16 @@ polar_dec_dcrc,bench_dcrc_noise_codewords,36
 polar_dec_dcrc,bench_dcrc_stop_leaves,17
 polar_dec_dcrc,bench_n512_interval_cycles,1451
 polar_dec_dcrc,bench_n512_latency_cycles,1949
-polar_dec_dcrc,cell_area_um2,13055.4
+polar_dec_dcrc,cell_area_um2,13059.1
 polar_dec_dcrc,core_area_um2,34144.5
 polar_dec_dcrc,die_area_um2,35794.2
 polar_dec_dcrc,excepted_endpoints,360
 polar_dec_dcrc,exceptions,16
-polar_dec_dcrc,hold_slack_ns,0.007588
+polar_dec_dcrc,hold_slack_ns,0.008453
 polar_dec_dcrc,max_delays_ns,5.909
 polar_dec_dcrc,period_ns,0.909
-polar_dec_dcrc,power_mw,175.526
-polar_dec_dcrc,setup_slack_ns,0.01422
+polar_dec_dcrc,power_mw,175.532
+polar_dec_dcrc,setup_slack_ns,0.016411
 polar_dec_dcrc,synth_cells,87979
 polar_dec_dcrc,timed_endpoints,52384
-polar_dec_dcrc,wire_length_um,566189
+polar_dec_dcrc,wire_length_um,568038
