@@ -40,5 +40,11 @@ four-state reset test, the SLVT share and the equivalence of the routed
 netlists, and each negative test of the base failed as it must. The base's
 tightened clock-tree run failed on every limit, as it must.
 
-Not run on these layouts: ``make release`` from a clean checkout, CI on a
-fresh clone, ``make handoff``, and the DRC draws of further seeds.
+CI (``.ci/run``) then passed on a fresh clone of ``eb3b628`` with an empty
+HOME in 27 minutes, and the slack check of its own base layout read the
+recorded figures::
+
+    figures: period_ns=0.909 setup_slack_ns=0.016061 hold_slack_ns=0.008338
+
+Not run on these layouts: ``make release`` from a clean checkout,
+``make handoff``, and the DRC draws of further seeds.
