@@ -33,6 +33,8 @@ r20-release           whole sign-off   +12.0 / +14.2   0      +8.8 / +7.6   --  
 r21-drc-seeds         sign-off, part   --              --     --            --        0    --
 r22-clock-balance     routing          +10.5 ps flow   0      +8.2 ps flow  --        0    --
 r23-clock-signoff     whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --        0    --
+r24-release           whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --        0    --
+r25-drc-seeds         sign-off, part   --              --     --            --        0    --
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
