@@ -226,6 +226,22 @@ entries are valid. The mutant loads it in the first cycle of pass 1, from the
 same half as the original, so the value is right before that use. During
 both passes the read half and its payload length do not change.
 
+``make mutant-proofs`` tries to turn the arguments for mutants 95 and 108
+into proofs: a miter of ``traceback`` with its changed copy, the store SRAMs
+cut out and shared, every flop starting at 0 through a reset, the write
+contract of ``dec_core`` assumed, and each output compared where
+``out_fmt`` or the store reads it (``tests/formal/traceback_mutants``).
+ABC's ``dprove`` proves the unchanged copy equal to itself in 5 s and
+refutes a queue write shifted by one entry at frame 19, but on both mutants
+it ends undecided after about 7 minutes (its interpolation and 300 s of
+property-directed reachability on the reduced miter of 1,228 flops), and
+further 400 s runs of interpolation, reachability after signal
+correspondence and a bounded check to 26 cycles decided nothing on mutant
+95 either. The target therefore fails, and both mutants stay argued, not
+proved. With every output compared in every cycle, mutant 95 was refuted
+at cycle 11: ``pay_index`` then differs in a cycle in which ``pay_we`` is 0,
+which ``out_fmt`` does not read.
+
 Coverage
 --------
 

@@ -117,3 +117,14 @@ vt-share-negative: $(TARGETS_DIR)/layout.ok
 	done
 	$(PYTHON) tests/targets/expect.py $(VT_DIR)/slvt_29.log $(VT_DIR)/slvt_29.status vt_flavour=PASS slvt_cells=FAIL
 	$(PYTHON) tests/targets/expect.py $(VT_DIR)/slvt_27.log $(VT_DIR)/slvt_27.status vt_flavour=PASS slvt_cells=PASS
+
+# Sequential equivalence of the traceback with each of its two surviving
+# control mutants (95 and 108), beside the unchanged copy, which must be
+# proved, and a real fault, which must be refuted. An undecided proof
+# fails; the outcomes stand in doc/verification.rst.
+.PHONY: mutant-proofs
+MUTANT_PROOFS := none:proved bad:refuted m95:proved m108:proved
+mutant-proofs:
+	@status=0; for item in $(MUTANT_PROOFS); do \
+	  sh tests/formal/traceback_mutants/run.sh $${item%%:*} $${item##*:} build/formal/$${item%%:*} || status=1; \
+	done; exit $$status
