@@ -226,21 +226,27 @@ entries are valid. The mutant loads it in the first cycle of pass 1, from the
 same half as the original, so the value is right before that use. During
 both passes the read half and its payload length do not change.
 
-``make mutant-proofs`` tries to turn the arguments for mutants 95 and 108
-into proofs: a miter of ``traceback`` with its changed copy, the store SRAMs
-cut out and shared, every flop starting at 0 through a reset, the write
-contract of ``dec_core`` assumed, and each output compared where
-``out_fmt`` or the store reads it (``tests/formal/traceback_mutants``).
-ABC's ``dprove`` proves the unchanged copy equal to itself in 5 s and
-refutes a queue write shifted by one entry at frame 19, but on both mutants
-it ends undecided after about 7 minutes (its interpolation and 300 s of
-property-directed reachability on the reduced miter of 1,228 flops), and
-further 400 s runs of interpolation, reachability after signal
-correspondence and a bounded check to 26 cycles decided nothing on mutant
-95 either. The target therefore fails, and both mutants stay argued, not
-proved. With every output compared in every cycle, mutant 95 was refuted
-at cycle 11: ``pay_index`` then differs in a cycle in which ``pay_we`` is 0,
-which ``out_fmt`` does not read.
+``make mutant-proofs`` proves both arguments: a miter of ``traceback`` with
+its changed copy, the store SRAMs cut out and shared, every flop starting
+at 0 through a reset, the write contract of ``dec_core`` assumed, and each
+output compared where ``out_fmt`` or the store reads it
+(``tests/formal/traceback_mutants``). With the outputs alone ABC's
+``dprove`` ended undecided on both mutants after about 7 minutes: its
+signal correspondence paired almost no registers, because the mutants do
+leave values that differ where no reader takes them. With every output
+compared in every cycle, mutant 95 was refuted at cycle 11: ``pay_index``
+then differs in a cycle in which ``pay_we`` is 0, which ``out_fmt`` does not
+read. The miter therefore also asserts invariants over every register of
+both copies: each is equal in both, except queue entries at or above the
+queue count, the walk registers outside a pass, the ``pop_position`` lanes
+that the pop mask leaves out, and ``frame_skip``, whose value in each copy
+during a pass the miter states. The invariants are proved with the outputs,
+not assumed. In the run of ``make mutant-proofs`` of ``r26-mutant-proofs``
+``dprove`` proved the unchanged copy in 6 s, mutant 95 in 138 s and mutant
+108 in 213 s, and refuted the queue write shifted by one entry at frame 38,
+on the invariant of queue entry 0. Both mutants are therefore equivalent
+from the reset state under the write contract; other power-up states are
+not covered by the proof.
 
 Coverage
 --------
@@ -454,15 +460,16 @@ mutant     change                                                              n
 20         ``dec_core.sv:138``, bit 3 of ``INVALID`` inverted in               unit test only
            ``survivor_valid``: the survivor-3 compare of the base, which only
            the ``dec_core`` unit test reaches
-91         ``crc_prune.sv:274``, ``slot_pending`` inverted as the load         argued, guard
-           condition of ``crc_slot``
+91         ``crc_prune.sv:274``, ``slot_pending`` inverted as the load         proved under
+           condition of ``crc_slot``                                           the timing,
+                                                                               guard
 94         ``tree_ctrl.sv:447``, ``released`` stuck at 0 in its hold term      caught by
                                                                                ``release``
-97         ``traceback.sv:562``, ``push`` stuck at 1 in the queue write:       argued
+97         ``traceback.sv:562``, ``push`` stuck at 1 in the queue write:       proved
            mutant 95 of the base
-109        ``crc_prune.sv:86``, ``init`` inverted as the load condition of     argued, guard
-           ``frame_skip``, the kind of change of mutant 108 of the base, here
-           in the interleaver walk of ``crc_prune``
+109        ``crc_prune.sv:86``, ``init`` inverted as the load condition of     proved under
+           ``frame_skip``, the kind of change of mutant 108 of the base, here  the timing,
+           in the interleaver walk of ``crc_prune``                            guard
 =========  ==================================================================  ==============
 
 Mutants 91, 94 and 109 are in logic that the final revision adds or changes.
@@ -534,6 +541,44 @@ argument for mutant 3 holds over the final revision's traffic as well, with
 its releases at early stops. These are checks over the bench's traffic, not
 proofs. The sign-off tool's build has no guard, so mutants 91 and 109 stay
 survivors of its draw.
+
+``make mutant-proofs`` also proves the three. Mutant 97 is mutant 95 of the
+base in the patched traceback, and the traceback miter proves it as it does
+in the base. Mutants 91 and 109 have a miter of ``crc_prune`` of their own
+(``tests/formal/crc_prune_mutants``), which compares ``pruned`` and ``stop``
+in every cycle and asserts the equality of every other register, except
+``frame_skip`` and ``crc_slot``, whose values it states. It assumes two
+facts of the tree controller, which the guard above checks: ``a_len``
+changes only with ``init``, and a survivor cycle comes exactly 9 cycles
+after a take, with no reset between, and never two cycles after one. Under
+both, ``dprove`` proved the unchanged copy, mutant 91 and mutant 109, and
+refuted a real fault (the rank of ``u1`` off by one). With only the a_len
+assumption kept, mutant 91 is refuted, so its equivalence rests on the
+survivor timing, as the argument says. So the two are proved equivalent
+for this tree controller's timing, which the proof takes as given and the
+bench's guard checks over the bench's traffic. The run of
+``r26-mutant-proofs`` (all thirteen items of the target side by side, 13
+minutes) gave:
+
+=========  ====================  =========================  ================================
+miter      copy                  assumptions                outcome
+=========  ====================  =========================  ================================
+traceback  unchanged             write contract             proved, 9 s
+traceback  queue write shifted   write contract             refuted at frame 6
+traceback  mutant 97             write contract             proved, 135 s
+crc_prune  unchanged             a_len, survivor timing     proved, 1 s
+crc_prune  rank of u1 off by 1   a_len, survivor timing     refuted at frame 5
+crc_prune  mutant 91             a_len, survivor timing     proved, 34 s
+crc_prune  mutant 109            a_len, survivor timing     proved, 272 s
+crc_prune  mutant 91             a_len                      refuted at frame 23 (``flag``)
+crc_prune  mutant 109            survivor timing            refuted at frame 24 (``pruned``)
+=========  ====================  =========================  ================================
+
+Without the a_len assumption the miter states no register invariant (they
+rest on it), and the refutation of mutant 109 came from the bounded check
+after ``dprove`` stayed undecided. Mutant 91's refutation failed the
+invariant on ``flag``, a register that ``pruned`` shows whenever ``enable``
+is set.
 
 Cycles from a random power-up state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

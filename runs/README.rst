@@ -35,6 +35,7 @@ r22-clock-balance     routing          +10.5 ps flow   0      +8.2 ps flow  --  
 r23-clock-signoff     whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --        0    --
 r24-release           whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --        0    --
 r25-drc-seeds         sign-off, part   --              --     --            --        0    --
+r26-mutant-proofs     formal proofs    --              --     --            --        --   --
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and

@@ -118,13 +118,34 @@ vt-share-negative: $(TARGETS_DIR)/layout.ok
 	$(PYTHON) tests/targets/expect.py $(VT_DIR)/slvt_29.log $(VT_DIR)/slvt_29.status vt_flavour=PASS slvt_cells=FAIL
 	$(PYTHON) tests/targets/expect.py $(VT_DIR)/slvt_27.log $(VT_DIR)/slvt_27.status vt_flavour=PASS slvt_cells=PASS
 
-# Sequential equivalence of the traceback with each of its two surviving
-# control mutants (95 and 108), beside the unchanged copy, which must be
-# proved, and a real fault, which must be refuted. An undecided proof
-# fails; the outcomes stand in doc/verification.rst.
+# Sequential equivalence of surviving control mutants with the unchanged
+# RTL, each item REVISION:UNIT:CHANGE:EXPECT[:ASSUMPTIONS] with a miter of
+# its own (tests/formal/UNIT_mutants). Beside the mutants, the unchanged copy
+# must be proved and a real fault refuted in each miter. Base: mutants 95
+# and 108 of the traceback. Final revision: mutant 97, which is mutant 95 of
+# the base in the patched traceback, and mutants 91 and 109 of crc_prune,
+# which are proved under the tree controller's timing, and each refuted
+# when only the other assumption is kept. The items run side by side; an
+# undecided proof fails. The outcomes stand in doc/verification.rst.
 .PHONY: mutant-proofs
-MUTANT_PROOFS := none:proved bad:refuted m95:proved m108:proved
-mutant-proofs:
-	@status=0; for item in $(MUTANT_PROOFS); do \
-	  sh tests/formal/traceback_mutants/run.sh $${item%%:*} $${item##*:} build/formal/$${item%%:*} || status=1; \
+MUTANT_PROOFS := base:traceback:none:proved base:traceback:bad:refuted \
+                 base:traceback:m95:proved base:traceback:m108:proved \
+                 dcrc:traceback:none:proved dcrc:traceback:bad:refuted dcrc:traceback:m95:proved \
+                 dcrc:crc_prune:none:proved dcrc:crc_prune:bad:refuted \
+                 dcrc:crc_prune:m91:proved dcrc:crc_prune:m109:proved \
+                 dcrc:crc_prune:m91:refuted:a_len dcrc:crc_prune:m109:refuted:survivor_timing
+mutant-proofs: dcrc-rtl
+	@rm -rf build/formal && mkdir -p build/formal; \
+	for item in $(MUTANT_PROOFS); do \
+	  set -- $$(echo $$item | tr ':' ' '); \
+	  rtl=rtl; [ $$1 = dcrc ] && rtl=$(DCRC_DIR)/rtl; \
+	  name=$$1-$$2-$$3$${5:+-assuming-$$5}; \
+	  ( RTL_DIR=$$rtl PYTHON=$(PYTHON) sh tests/formal/$$2_mutants/run.sh $$3 $$4 build/formal/$$name $${5:-} \
+	      > build/formal/$$name.out 2>&1; echo $$? > build/formal/$$name.status ) & \
+	done; wait; \
+	status=0; for item in $(MUTANT_PROOFS); do \
+	  set -- $$(echo $$item | tr ':' ' '); \
+	  name=$$1-$$2-$$3$${5:+-assuming-$$5}; \
+	  printf '%s %s: ' $$1 $$2; cat build/formal/$$name.out; \
+	  [ "$$(cat build/formal/$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; exit $$status

@@ -1,0 +1,81 @@
+r26-mutant-proofs
+=================
+
+``make mutant-proofs`` on the RTL of release 1.1, thirteen items side by
+side, 12 min 54 s wall clock: every item passed.
+
+Before
+------
+
+The first version of the target (traceback miter, outputs compared where
+their readers look) proved the unchanged copy and refuted a shifted queue
+write, but ended undecided on mutants 95 and 108 of the base after about 7
+minutes each, so the target failed. The ``dprove`` log showed the cause:
+its latch correspondence kept 1,920 of 2,638 latches after retiming on
+mutant 95 (198 on the unchanged copy), because the mutant leaves queue
+entries above the count that differ, and every register loaded from the
+queue then differs in some unreachable state. Property-directed
+reachability on about 1,230 remaining latches did not converge in 300 s.
+
+Changes
+-------
+
+- The traceback copies bring every register out (``x_<name>``), and the
+  miter asserts invariants over them: equality in both copies except queue
+  entries at or above the count during a pass, the walk registers outside
+  a pass, ``pop_position`` lanes outside the pop mask, and ``frame_skip``,
+  for which it states each copy's value during a pass. The invariants are
+  asserted, so they are proved, never assumed.
+- The first invariant set held the walk registers equal in every cycle.
+  ``dprove`` refuted mutant 108 with it at frame 25, on ``walk_position``:
+  a walk that is still running when pass 2 ends reads the mutant's
+  ``frame_skip``, already loaded for the next half, in FINISH and IDLE.
+  That walk is restarted before it is read, so the walk invariants now hold
+  only while a pass runs. That refutation was of the invariant, not of an
+  output.
+- A new miter of the final revision's ``crc_prune`` for mutants 91 and 109,
+  with the tree controller's timing as assumptions. The first form of the
+  survivor assumption (no survivor cycle two cycles after a take) let
+  mutant 91 be refuted at frame 24: a reset in the cycle of a take clears
+  ``slot_pending`` but not the slot registers, and a survivor cycle three
+  cycles later then saw the mutant's ``crc_slot`` from the new slot. The
+  tree controller never gives a survivor cycle without its take 9 cycles
+  before, so the assumption now states that timing, with no reset between.
+  Mutant 109 stayed undecided (latch correspondence 1,112 of 1,917) until
+  that miter, too, asserted the equality of every register and the value
+  of each copy's ``frame_skip`` after an init.
+- A refutation now names the failing assertion of ``miter.sv`` (from the
+  AIGER writer's witness map), and where a refutation is expected and
+  ``dprove`` stays undecided, a bounded check to 60 cycles follows.
+
+Outcome
+-------
+
+===================  ========================  ==============================
+item                 expected                  outcome
+===================  ========================  ==============================
+base traceback       unchanged: proved         proved, 6 s
+base traceback       shifted write: refuted    refuted at frame 38 (queue
+                                               entry 0 invariant)
+base traceback       mutant 95: proved         proved, 138 s
+base traceback       mutant 108: proved        proved, 213 s
+final traceback      unchanged: proved         proved, 9 s
+final traceback      shifted write: refuted    refuted at frame 6 (queue
+                                               entry 0 invariant)
+final traceback      mutant 97: proved         proved, 135 s
+crc_prune            unchanged: proved         proved, 1 s
+crc_prune            rank off by one: refuted  refuted at frame 5
+                                               (``slot_position``)
+crc_prune            mutant 91: proved         proved, 34 s
+crc_prune            mutant 109: proved        proved, 272 s
+crc_prune, a_len     mutant 91: refuted        refuted at frame 23 (``flag``)
+only
+crc_prune, survivor  mutant 109: refuted       refuted at frame 24
+timing only                                    (``pruned``), bounded check
+===================  ========================  ==============================
+
+Times are ``dprove``'s own, with thirteen runs sharing the machine. The
+proofs start from the all-zero state through a reset; mutants 91 and 109 are
+proved under the tree controller's timing, which the bench's guard checks
+and the proof does not. The sign-off command's draw still counts all five as
+survivors.
