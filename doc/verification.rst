@@ -614,11 +614,11 @@ What was not run
   against a cycle count of the schedule.
 * The model's tests do not replay the ``dcrc_`` sets. ``make dcrc-bench``
   compares them with the generator.
-* Mutants 91 and 109 were not tried with a formal tool of our own. They are
-  argued by hand and checked by ``crc_prune_guard`` over the traffic of
-  ``make dcrc-bench``. The hand-made copies of them were not simulated,
-  because the guard shows that the cycles in which they differ are never
-  read. The sign-off tool's runs of both passed every entry.
+* Mutants 91 and 109 are proved by ``make mutant-proofs`` only under the
+  tree controller's timing, which the proof assumes; that timing is checked
+  by ``crc_prune_guard`` over the traffic of ``make dcrc-bench``, not
+  proved. The hand-made copies of them were not simulated. The sign-off
+  tool's runs of both passed every entry.
 * The ``release`` test compares the DCIs' cycles between its own rounds, not
   with cycle counts derived from the schedule, and it uses 128-LLR codewords
   only.
@@ -626,12 +626,13 @@ What was not run
 What is not checked
 -------------------
 
-* The mutant survivors above. Mutants 95 and 108 are argued by hand, not
-  proved. Mutant 3 is argued by hand and checked over the traffic of
-  ``tb/run_bench.sh`` and, in the final revision, of ``make dcrc-bench``,
-  where mutants 91 and 109 are checked in the same way. Mutant 19 is reached
-  and caught in the ``dec_core`` unit test, but no top-level stimulus was
-  found for it.
+* The mutant survivors above. Mutants 95 and 108 of the base and 97 of the
+  final revision are proved equivalent from the reset state, under
+  ``dec_core``'s write contract; other power-up states are not covered.
+  Mutant 3 is argued by hand and checked over the traffic of
+  ``tb/run_bench.sh`` and, in the final revision, of ``make dcrc-bench``.
+  Mutant 19 is reached and caught in the ``dec_core`` unit test, but no
+  top-level stimulus was found for it.
 * The ``dense`` and ``strong`` sets have no codeword that passes the CRC, so
   they test the winner choice only by metric.
 * Scan mode and ``scan_en`` are held at 0 in every run.
