@@ -79,3 +79,12 @@ proofs start from the all-zero state through a reset; mutants 91 and 109 are
 proved under the tree controller's timing, which the bench's guard checks
 and the proof does not. The sign-off command's draw still counts all five as
 survivors.
+
+Repeat
+------
+
+On the fresh clone of ``e9dd59a`` on which CI had just passed,
+``make mutant-proofs`` passed all thirteen items again in 15 min 25 s, with
+the same outcomes and failing assertions. The longest item, mutant 109,
+took 313 s, 75 s of it in property-directed reachability, whose limit is
+300 s.
