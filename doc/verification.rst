@@ -184,6 +184,17 @@ runs at ``LIST_SIZE`` = 5 the gate was open in 17,074 cycles (from 289 in
 across each core reset), and the guard was never needed. This is a check over
 the bench's traffic, not a proof.
 
+``make mutant-proofs`` proves the mutant equivalent under the decoder's
+contract (``tests/formal/ingest_mutants``): a miter of ``ingest`` with its
+changed copy, the LLR buffer cut out and shared, every output compared in
+every cycle, and three assumptions on the decoder: ``cw_ready`` only with
+``cw_valid`` and ``cw_release`` only for a slot in decode (ingest's own
+assertions), and ``cw_ready`` only when no slot is in decode, the premise
+of the argument above, which the proof does not prove and the guard checks
+from the other side. In ``r26-mutant-proofs`` it was proved in 61 s, and
+refuted at frame 40 (``llr_ready``) with the last assumption left out; the
+guard reading the other slot was refuted at frame 15.
+
 The invalid-metric compare of survivor 3 (bit 3 of ``INVALID`` inverted in
 ``survivor_valid`` of slot 3 in ``dec_core``, mutant 19 of the last draw at
 ``LIST_SIZE`` = 4). The compare then tests for 4087 in place of 4095. This is
@@ -242,8 +253,8 @@ queue count, the walk registers outside a pass, the ``pop_position`` lanes
 that the pop mask leaves out, and ``frame_skip``, whose value in each copy
 during a pass the miter states. The invariants are proved with the outputs,
 not assumed. In the run of ``make mutant-proofs`` of ``r26-mutant-proofs``
-``dprove`` proved the unchanged copy in 6 s, mutant 95 in 138 s and mutant
-108 in 213 s, and refuted the queue write shifted by one entry at frame 38,
+``dprove`` proved the unchanged copy in 8 s, mutant 95 in 155 s and mutant
+108 in 225 s, and refuted the queue write shifted by one entry at frame 38,
 on the invariant of queue entry 0. Both mutants are therefore equivalent
 from the reset state under the write contract; other power-up states are
 not covered by the proof.
@@ -455,8 +466,9 @@ where each stands now:
 =========  ==================================================================  ==============
 mutant     change                                                              now
 =========  ==================================================================  ==============
-3          ``ingest.sv:183``, ``slot_used[1]`` stuck at 0: the slot guard of   argued, guard
-           the base (see Survivors above)
+3          ``ingest.sv:183``, ``slot_used[1]`` stuck at 0: the slot guard of   proved under
+           the base (see Survivors above)                                      the contract,
+                                                                               guard
 20         ``dec_core.sv:138``, bit 3 of ``INVALID`` inverted in               unit test only
            ``survivor_valid``: the survivor-3 compare of the base, which only
            the ``dec_core`` unit test reaches
@@ -542,7 +554,8 @@ its releases at early stops. These are checks over the bench's traffic, not
 proofs. The sign-off tool's build has no guard, so mutants 91 and 109 stay
 survivors of its draw.
 
-``make mutant-proofs`` also proves the three. Mutant 97 is mutant 95 of the
+``make mutant-proofs`` also proves these, and mutant 3, whose ``ingest`` the
+patch leaves unchanged, by the base's proof. Mutant 97 is mutant 95 of the
 base in the patched traceback, and the traceback miter proves it as it does
 in the base. Mutants 91 and 109 have a miter of ``crc_prune`` of their own
 (``tests/formal/crc_prune_mutants``), which compares ``pruned`` and ``stop``
@@ -557,19 +570,19 @@ assumption kept, mutant 91 is refuted, so its equivalence rests on the
 survivor timing, as the argument says. So the two are proved equivalent
 for this tree controller's timing, which the proof takes as given and the
 bench's guard checks over the bench's traffic. The run of
-``r26-mutant-proofs`` (all thirteen items of the target side by side, 13
-minutes) gave:
+``r26-mutant-proofs`` (all seventeen items of the target side by side, 14
+minutes) gave, for the final revision's miters:
 
 =========  ====================  =========================  ================================
 miter      copy                  assumptions                outcome
 =========  ====================  =========================  ================================
-traceback  unchanged             write contract             proved, 9 s
+traceback  unchanged             write contract             proved, 10 s
 traceback  queue write shifted   write contract             refuted at frame 6
-traceback  mutant 97             write contract             proved, 135 s
+traceback  mutant 97             write contract             proved, 158 s
 crc_prune  unchanged             a_len, survivor timing     proved, 1 s
 crc_prune  rank of u1 off by 1   a_len, survivor timing     refuted at frame 5
-crc_prune  mutant 91             a_len, survivor timing     proved, 34 s
-crc_prune  mutant 109            a_len, survivor timing     proved, 272 s
+crc_prune  mutant 91             a_len, survivor timing     proved, 51 s
+crc_prune  mutant 109            a_len, survivor timing     proved, 276 s
 crc_prune  mutant 91             a_len                      refuted at frame 23 (``flag``)
 crc_prune  mutant 109            survivor timing            refuted at frame 24 (``pruned``)
 =========  ====================  =========================  ================================
@@ -629,8 +642,9 @@ What is not checked
 * The mutant survivors above. Mutants 95 and 108 of the base and 97 of the
   final revision are proved equivalent from the reset state, under
   ``dec_core``'s write contract; other power-up states are not covered.
-  Mutant 3 is argued by hand and checked over the traffic of
-  ``tb/run_bench.sh`` and, in the final revision, of ``make dcrc-bench``.
+  Mutant 3 is proved equivalent under the decoder's contract, whose premise
+  (no codeword is taken while another is in decode) is checked over the
+  traffic of ``tb/run_bench.sh`` and ``make dcrc-bench``, not proved.
   Mutant 19 is reached and caught in the ``dec_core`` unit test, but no
   top-level stimulus was found for it.
 * The ``dense`` and ``strong`` sets have no codeword that passes the CRC, so

@@ -1,8 +1,10 @@
 r26-mutant-proofs
 =================
 
-``make mutant-proofs`` on the RTL of release 1.1, thirteen items side by
-side, 12 min 54 s wall clock: every item passed.
+``make mutant-proofs`` on the RTL of release 1.1, seventeen items side by
+side, 13 min 58 s wall clock: every item passed. A first run of the target
+without the four ingest items (thirteen items, 12 min 54 s) had passed
+too.
 
 Before
 ------
@@ -44,9 +46,14 @@ Changes
   Mutant 109 stayed undecided (latch correspondence 1,112 of 1,917) until
   that miter, too, asserted the equality of every register and the value
   of each copy's ``frame_skip`` after an init.
+- A miter of ``ingest`` for mutant 3 (both revisions), with the decoder's
+  contract as assumptions: ``cw_ready`` only with ``cw_valid``,
+  ``cw_release`` only for a slot in decode, and ``cw_ready`` only when no
+  slot is in decode. It needed no register invariants.
 - A refutation now names the failing assertion of ``miter.sv`` (from the
   AIGER writer's witness map), and where a refutation is expected and
-  ``dprove`` stays undecided, a bounded check to 60 cycles follows.
+  ``dprove`` stays undecided, a bounded check to 60 cycles follows. The
+  proof step that the three miters share is ``tests/formal/prove.sh``.
 
 Outcome
 -------
@@ -54,37 +61,44 @@ Outcome
 ===================  ========================  ==============================
 item                 expected                  outcome
 ===================  ========================  ==============================
-base traceback       unchanged: proved         proved, 6 s
+base ingest          unchanged: proved         proved, 0.1 s
+base ingest          other slot: refuted       refuted at frame 15
+                                               (``llr_ready``)
+base ingest          mutant 3: proved          proved, 61 s
+base ingest, ready   mutant 3: refuted         refuted at frame 40
+and release only                               (``llr_ready``)
+base traceback       unchanged: proved         proved, 8 s
 base traceback       shifted write: refuted    refuted at frame 38 (queue
                                                entry 0 invariant)
-base traceback       mutant 95: proved         proved, 138 s
-base traceback       mutant 108: proved        proved, 213 s
-final traceback      unchanged: proved         proved, 9 s
+base traceback       mutant 95: proved         proved, 155 s
+base traceback       mutant 108: proved        proved, 225 s
+final traceback      unchanged: proved         proved, 10 s
 final traceback      shifted write: refuted    refuted at frame 6 (queue
                                                entry 0 invariant)
-final traceback      mutant 97: proved         proved, 135 s
+final traceback      mutant 97: proved         proved, 158 s
 crc_prune            unchanged: proved         proved, 1 s
 crc_prune            rank off by one: refuted  refuted at frame 5
                                                (``slot_position``)
-crc_prune            mutant 91: proved         proved, 34 s
-crc_prune            mutant 109: proved        proved, 272 s
+crc_prune            mutant 91: proved         proved, 51 s
+crc_prune            mutant 109: proved        proved, 276 s
 crc_prune, a_len     mutant 91: refuted        refuted at frame 23 (``flag``)
 only
 crc_prune, survivor  mutant 109: refuted       refuted at frame 24
 timing only                                    (``pruned``), bounded check
 ===================  ========================  ==============================
 
-Times are ``dprove``'s own, with thirteen runs sharing the machine. The
+Times are ABC's own, with seventeen runs sharing the machine. The
 proofs start from the all-zero state through a reset; mutants 91 and 109 are
-proved under the tree controller's timing, which the bench's guard checks
-and the proof does not. The sign-off command's draw still counts all five as
-survivors.
+proved under the tree controller's timing, and mutant 3 under the
+decoder's contract, which the bench's guards check and the proofs do not.
+The sign-off command's draw still counts all of them as survivors.
 
 Repeat
 ------
 
 On the fresh clone of ``e9dd59a`` on which CI had just passed,
-``make mutant-proofs`` passed all thirteen items again in 15 min 25 s, with
+``make mutant-proofs``, then without the ingest items, passed all thirteen
+items again in 15 min 25 s, with
 the same outcomes and failing assertions. The longest item, mutant 109,
 took 313 s, 75 s of it in property-directed reachability, whose limit is
 300 s.

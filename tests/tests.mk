@@ -121,14 +121,19 @@ vt-share-negative: $(TARGETS_DIR)/layout.ok
 # Sequential equivalence of surviving control mutants with the unchanged
 # RTL, each item REVISION:UNIT:CHANGE:EXPECT[:ASSUMPTIONS] with a miter of
 # its own (tests/formal/UNIT_mutants). Beside the mutants, the unchanged copy
-# must be proved and a real fault refuted in each miter. Base: mutants 95
-# and 108 of the traceback. Final revision: mutant 97, which is mutant 95 of
-# the base in the patched traceback, and mutants 91 and 109 of crc_prune,
-# which are proved under the tree controller's timing, and each refuted
-# when only the other assumption is kept. The items run side by side; an
+# must be proved and a real fault refuted in each miter. Base: mutant 3 of
+# ingest (also mutant 3 of the final revision, whose ingest the patch leaves
+# alone), proved under the decoder's contract and refuted without the part
+# of it that the argument rests on, and mutants 95 and 108 of the traceback.
+# Final revision: mutant 97, which is mutant 95 of the base in the patched
+# traceback, and mutants 91 and 109 of crc_prune, which are proved under the
+# tree controller's timing, and each refuted when only the other assumption
+# is kept. The items run side by side; an
 # undecided proof fails. The outcomes stand in doc/verification.rst.
 .PHONY: mutant-proofs
-MUTANT_PROOFS := base:traceback:none:proved base:traceback:bad:refuted \
+MUTANT_PROOFS := base:ingest:none:proved base:ingest:bad:refuted \
+                 base:ingest:m3:proved base:ingest:m3:refuted:ready,release \
+                 base:traceback:none:proved base:traceback:bad:refuted \
                  base:traceback:m95:proved base:traceback:m108:proved \
                  dcrc:traceback:none:proved dcrc:traceback:bad:refuted dcrc:traceback:m95:proved \
                  dcrc:crc_prune:none:proved dcrc:crc_prune:bad:refuted \
