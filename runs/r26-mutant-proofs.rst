@@ -102,3 +102,6 @@ items again in 15 min 25 s, with
 the same outcomes and failing assertions. The longest item, mutant 109,
 took 313 s, 75 s of it in property-directed reachability, whose limit is
 300 s.
+
+On a fresh clone of ``c142dd3``, after CI had passed there, all seventeen
+items passed again in 14 min 4 s.
