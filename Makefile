@@ -142,7 +142,7 @@ early: $(RESULTS)/3_3_place_detail.odb
 
 # Checks of the routed database that CI fails on, and their negative test
 check-route: $(RESULTS)/5_2_route_detail.odb
-	PENDING_FILE=signoff/pending $(PNR) flow/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
+	PENDING_FILE=tb/pending $(PNR) flow/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^OPEN" $(LOGS)/check_route.log | cut -c1-200; \
 	  test $$status -eq 0 || { grep -i "error" $(LOGS)/check_route.log | head -5; exit 1; }
 

@@ -1,7 +1,7 @@
 # polar_dec: checks of the routed database that CI fails on
 #
 # Each item prints PASS or FAIL with its figure. A miss passes CI only where
-# signoff/pending holds a row with the item's key (route_macros, route_drc
+# tb/pending holds a row with the item's key (route_macros, route_drc
 # and so on), so that a known miss stays visible without blocking a landing.
 # Slack is sign-off's own check, which CI runs on the same layout.
 source $::env(FLOW_DIR)/common.tcl
@@ -31,7 +31,7 @@ proc verdict {key ok text} {
   if {$ok} {
     puts "PASS $key: $text"
   } elseif {[listed $key]} {
-    puts "OPEN $key: $text (listed in signoff/pending)"
+    puts "OPEN $key: $text (listed in tb/pending)"
   } else {
     puts "FAIL $key: $text"
     incr failures

@@ -74,3 +74,10 @@ max = 2600
 [[goal]]
 figure = "bench_max_n512_interval_cycles"   # status to status, 512-LLR codewords back to back
 max = 2600
+
+# Outline frozen at RTL freeze: 231.768 x 154.440 um bounding box, the base
+# netlist at 53% of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+min = 35790
+max = 35800

@@ -4,14 +4,14 @@
 usage: expect.py LOG STATUS [--pending KEY_PREFIX] ITEM=PASS|FAIL...
 
 With --pending, an item wanted to pass that failed is open rather than
-failed where signoff/pending holds a row whose key is KEY_PREFIX_ITEM, and
+failed where tb/pending holds a row whose key is KEY_PREFIX_ITEM, and
 such a row fails once its item passes.
 """
 import re
 import sys
 
 
-def pending_keys(path="signoff/pending"):
+def pending_keys(path="tb/pending"):
     try:
         with open(path) as f:
             return {line.split()[0] for line in f if line.strip() and not line.startswith("#")}
@@ -50,9 +50,9 @@ def main(argv):
     ok = judged == wanted and (status != 0) == failing and not stale
     print(f"{'PASS' if ok else 'FAIL'} {argv[1]}: wanted {wanted}, found {seen}, exit {status}")
     for item in stale:
-        print(f"FAIL {prefix}_{item}: passed, but signoff/pending still lists it")
+        print(f"FAIL {prefix}_{item}: passed, but tb/pending still lists it")
     for item in open_items:
-        print(f"OPEN {prefix}_{item}: failed, listed in signoff/pending")
+        print(f"OPEN {prefix}_{item}: failed, listed in tb/pending")
     print(f"{int(ok)} passed, {int(not ok)} failed")
     return 0 if ok else 1
 
