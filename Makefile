@@ -11,10 +11,17 @@ THREADS    ?= 8
 # The final revision (VARIANT=dcrc) is the RTL with eco/dcrc.patch applied,
 # taken through the same flow in a build folder of its own
 VARIANT    ?= base
+# The 1.25 GHz grade (VARIANT=g1250) is the base at an 800 ps core_clk, from
+# the RTL with eco/g1250.patch applied and constraints of its own
 ifeq ($(VARIANT),dcrc)
 DESIGN_JSON ?= designs/$(DESIGN)_dcrc.json
 BUILD_DIR   ?= build/$(DESIGN)_dcrc
 CONFIG      ?= signoff/$(DESIGN)_dcrc.toml
+else ifeq ($(VARIANT),g1250)
+DESIGN_JSON ?= designs/$(DESIGN)_g1250.json
+BUILD_DIR   ?= build/$(DESIGN)_g1250
+CONFIG      ?= signoff/$(DESIGN)_g1250.toml
+FUNC_SDC    ?= constraints/func_g1250.sdc
 else
 DESIGN_JSON ?= design.json
 BUILD_DIR   ?= build/$(DESIGN)
@@ -48,7 +55,8 @@ export RTL_FILES   := $(abspath $(RTL_FILES))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(FLOW_HOOK_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place place_detail \
+PHONY_TRIAL := trial-report
+.PHONY: $(PHONY_TRIAL) all synth floorplan pdn scan_swap place_global scan_stitch place place_detail \
         cts route_global route route_detail finish gds image check check-test check-route check-route-test \
         early clean FORCE
 
@@ -148,6 +156,13 @@ check-route: $(RESULTS)/5_2_route_detail.odb
 
 check-route-test: $(RESULTS)/5_2_route_detail.odb
 	sh tests/cases/check_route/run.sh "$(PNR)"
+
+# Setup figures of a checkpoint for the speed-grade trials (TRIAL_CHECKPOINT
+# names it, 3_3_place_detail by default)
+TRIAL_CHECKPOINT ?= 3_3_place_detail
+trial-report: $(RESULTS)/$(TRIAL_CHECKPOINT).odb flow/trial_report.tcl
+	TRIAL_CHECKPOINT=$(TRIAL_CHECKPOINT) $(PNR) flow/trial_report.tcl > $(LOGS)/trial_report.log 2>&1 || (tail -20 $(LOGS)/trial_report.log; exit 1)
+	cat $(REPORTS)/trial_$(TRIAL_CHECKPOINT).rpt
 
 include tests/tests.mk
 include eco/eco.mk

@@ -89,6 +89,14 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "dcrc"} {
   set target_utilization 0.57
 }
 
+# The 1.25 GHz grade maps to LVT alone. RVT stays loaded for the port
+# drivers that the constraints name, and SLVT comes in only where a path
+# needs it, by a swap after placement.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
+  lappend dont_use *_ASAP7_75t_R
+  set synth_dont_use [concat $dont_use SDF*]
+}
+
 # Clock tree. The register skew target is clock_max_skew at both corners
 # on the extracted layout. The tree builder gets a tighter bound, because it
 # spends its bound on skew that helps timing, and routing adds about 20 ps.
