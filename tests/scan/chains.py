@@ -122,6 +122,7 @@ def trace(netlist, liberty, masters):
     while f"scan_in[{index}]" in netlist.ports:
         net = f"scan_in[{index}]"
         members = []
+        outputs = []
         inversions = 0
         while True:
             found = successors(net)
@@ -138,12 +139,13 @@ def trace(netlist, liberty, masters):
                 raise ChainError(f"chain {index} loops at {name}")
             members.append(name)
             output, inverts = flops[name]
+            outputs.append(output)
             inversions += inverts
             nets = netlist.instances[name][1].get(output, [])
             if len(nets) != 1:
                 raise ChainError(f"chain {index}: {name} has no {output} net")
             net = nets[0]
-        chains.append({"flops": members, "inverts": inversions % 2, "inversions": inversions})
+        chains.append({"flops": members, "outputs": outputs, "inverts": inversions % 2, "inversions": inversions})
         index += 1
     stitched = {name for chain in chains for name in chain["flops"]}
     loose = sorted(set(flops) - stitched)
@@ -223,6 +225,13 @@ def prepare(netlist_path, report_path, settings_path, out_dir):
             f.write(f"{index} {len(chain['flops'])} {chain['inverts']} {pattern_seed(index)}\n")
     with open(os.path.join(out_dir, "cycles.txt"), "w") as f:
         f.write(f"{cycles}\n")
+
+    # Flop order, ports, clock and inversions, for the scan DEF check
+    with open(os.path.join(out_dir, "order.txt"), "w") as f:
+        for index, chain in enumerate(chains):
+            f.write(f"chain {index} {clocks[index]} scan_in[{index}] scan_out[{index}] {chain['inversions']}\n")
+            for name, output in zip(chain["flops"], chain["outputs"]):
+                f.write(f"flop {name} SI {output}\n")
 
     # Broken copy
     with open(netlist_path) as f:
