@@ -289,6 +289,9 @@ file                     contents                                          corne
                          internal register clock pin
 ``polar_dec.slow.lib``   timing model                                      SS, 0.63 V, 100 C
 ``polar_dec.fast.lib``   timing model                                      FF, 0.77 V, 0 C
+``polar_dec.scan.def``   scan chains for the pattern generator, each       --
+                         with its ports and its flops in order, and in
+                         comments its clock, edge and inversions
 =======================  ================================================  =======================
 
 Each Liberty view is written in a session of its own, so that no other
@@ -303,6 +306,16 @@ pin shape reaches into the notch, which leaves the notch to the parent. The
 routed GDS of both revisions has no shape in the notch. The shift-mode
 constraints are not part of the hand-off, and the parent's test timing takes
 them from ``constraints/shift.sdc``.
+
+The scan DEF is traced through the nets of the routed DEF. DEF has no field
+for a chain's clock or inversions, so a table of comments at the head of the
+file gives them, and every buffer and inverter between two flops, or between
+a flop and a port, stands in a comment at its place on the chain.
+``make scandef-check`` holds the file to the chains that the shift test
+traces in the layout netlist and to those that OpenROAD's DEF reader takes
+from it. Both revisions agree on all 16 chains, and ``make scandef-test``
+shows that the check refuses a copy with two flops swapped and an inverter
+added.
 
 Both revisions passed the whole sign-off, and all 42 slack items, the port
 budgets of both modes among them, passed in each.
