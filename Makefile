@@ -200,6 +200,7 @@ handoff: dcrc-rtl
 	$(MAKE) VARIANT=base handoff-views
 	$(MAKE) VARIANT=dcrc handoff-views
 	sh tests/cases/lef_notch/run.sh build/handoff/base/polar_dec.lef
+	$(MAKE) VARIANT=base scandef-test
 
 handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 	rm -rf $(HANDOFF)
@@ -210,6 +211,7 @@ handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 	done
 	$(PYTHON) flow/lef_notch.py $(HANDOFF)/$(DESIGN).lef flow/settings.tcl
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	$(MAKE) scandef scandef-check
 	ls $(HANDOFF)
 
 # Supply feed points for the drop analysis, from the final layout's M9 pins
@@ -237,3 +239,5 @@ clean:
 	rm -rf $(BUILD_DIR) build/signoff_early
 
 FORCE:
+
+include flow/scandef.mk
