@@ -1,5 +1,9 @@
 # Unit tests
-ROOT := $(abspath ../..)
+# RTL_DIR and BUILD_ROOT run them on another copy of the RTL, in build folders
+# of its own
+ROOT       := $(abspath ../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
 
 .PHONY: test cases clean lint lint-negative negative
 
@@ -20,9 +24,10 @@ clean:
 # warning fails it, and so does a Verilator run that does not finish.
 VERILATOR  ?= verilator
 LIST_SIZES ?= 4 5 6 7 8
-LINT_DIR   ?= $(ROOT)/build/unit_test/lint
+LINT_DIR   ?= $(BUILD_ROOT)/unit_test/lint
 LINT_RTL   := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-LINT_FILES := $(addprefix $(ROOT)/,$(LINT_RTL)) $(wildcard $(ROOT)/macros/*.v) $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.v
+LINT_FILES := $(patsubst $(ROOT)/rtl/%,$(RTL_DIR)/%,$(addprefix $(ROOT)/,$(LINT_RTL))) \
+              $(wildcard $(ROOT)/macros/*.v) $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.v
 LINT_FINDINGS := %Warning-(WIDTH[A-Z]*|SELRANGE)
 
 # $(call lint_run,TOP,LIST_SIZE,FILES,LOG)

@@ -1,13 +1,15 @@
 # dec_core unit test at every list size
-ROOT      := $(abspath ../../..)
-TOOLS_DIR := $(ROOT)/tools
-BUILD     ?= $(ROOT)/build/deccore
-CASES     ?= $(ROOT)/tests/cases/unit_dec_core
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+TOOLS_DIR  := $(ROOT)/tools
+BUILD      ?= $(BUILD_ROOT)/deccore
+CASES      ?= $(ROOT)/tests/cases/unit_dec_core
 
 include $(TOOLS_DIR)/tools.mk
 include $(TOOLS_DIR)/units.mk
 
-CORE_RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv clock_gate.sv mem_rf32x46.sv fg_unit.sv path_slice.sv \
+CORE_RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv clock_gate.sv mem_rf32x46.sv fg_unit.sv path_slice.sv \
   fg_array.sv llr_xbar.sv psum.sv survivor.sv tree_ctrl.sv leaf_unit.sv sort_ce.sv sort_select.sv \
   sort_level.sv sorter.sv dec_core.sv)
 MODELS := $(ROOT)/macros/fakeregfile_32x46.v $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.v

@@ -1,8 +1,10 @@
 # fg_unit unit test, exhaustive over the LLR range
-ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/deccore/fg_unit
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+BUILD      := $(BUILD_ROOT)/deccore/fg_unit
 
-RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv fg_unit.sv)
+RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv fg_unit.sv)
 
 VERILATOR ?= verilator
 

@@ -1,12 +1,14 @@
 # Ingest unit test
-ROOT      := $(abspath ../../..)
-TOOLS_DIR := $(ROOT)/tools
-BUILD     := $(ROOT)/build/unit_test/ingest
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+TOOLS_DIR  := $(ROOT)/tools
+BUILD      := $(BUILD_ROOT)/unit_test/ingest
 
 include $(TOOLS_DIR)/tools.mk
 include $(TOOLS_DIR)/units.mk
 
-RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv mem_rf32x46.sv ingest.sv)
+RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv mem_rf32x46.sv ingest.sv)
 MACROS := $(ROOT)/macros/fakeregfile_32x46.v
 
 VERILATOR ?= verilator

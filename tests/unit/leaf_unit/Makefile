@@ -1,9 +1,11 @@
 # Leaf unit test
-ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit_test/leaf_unit
-CASES := $(ROOT)/tests/cases/unit_leaf_unit
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+BUILD      := $(BUILD_ROOT)/unit_test/leaf_unit
+CASES      := $(ROOT)/tests/cases/unit_leaf_unit
 
-RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv leaf_unit.sv)
+RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv leaf_unit.sv)
 
 VERILATOR ?= verilator
 SEED      ?= 1

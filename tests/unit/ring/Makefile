@@ -1,13 +1,15 @@
 # Ring station, FIFO and reset tests
-ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit_test/ring
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+BUILD      := $(BUILD_ROOT)/unit_test/ring
 
 VERILATOR ?= verilator
 SEED      ?= 1
 
-RING_RTL := $(addprefix $(ROOT)/rtl/,sync_cell.sv rst_sync.sv mem_sp256x32.sv ring_node.sv cdc_fifo.sv cdc_handshake.sv cfg.sv) \
+RING_RTL := $(addprefix $(RTL_DIR)/,sync_cell.sv rst_sync.sv mem_sp256x32.sv ring_node.sv cdc_fifo.sv cdc_handshake.sv cfg.sv) \
             $(ROOT)/macros/fakeram7_256x32.v
-FIFO_RTL := $(addprefix $(ROOT)/rtl/,sync_cell.sv rst_sync.sv cdc_fifo.sv)
+FIFO_RTL := $(addprefix $(RTL_DIR)/,sync_cell.sv rst_sync.sv cdc_fifo.sv)
 
 # Every flop and memory word starts random, as after power-up.
 RANDOM_START = +verilator+rand+reset+2 +verilator+seed+$(SEED) +seed=$(SEED)

@@ -1,9 +1,11 @@
 # Sorter unit test at every list size
-ROOT  := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/unit_test/sorter
-CASES := $(ROOT)/tests/cases/unit_sorter
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+BUILD      ?= $(BUILD_ROOT)/unit_test/sorter
+CASES      := $(ROOT)/tests/cases/unit_sorter
 
-RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv sort_ce.sv sort_select.sv sort_level.sv sorter.sv)
+RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv sort_ce.sv sort_select.sv sort_level.sv sorter.sv)
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
@@ -33,7 +35,7 @@ $(BUILD)/L%/Vtb_sorter: $(RTL) tb_sorter.sv
 # select keeps wires 0 to L-1 must fail the vectors of every padded size.
 MUTANT_RTL := $(filter-out %/sorter.sv,$(RTL)) $(BUILD)/fixed_select/sorter.sv
 
-$(BUILD)/fixed_select/sorter.sv: $(ROOT)/rtl/sorter.sv
+$(BUILD)/fixed_select/sorter.sv: $(RTL_DIR)/sorter.sv
 	mkdir -p $(@D)
 	sed 's/return 2 \* P - L;/return P;/' $< >$@
 	@! cmp -s $< $@ || { echo "the last select distance was not found in sorter.sv"; rm -f $@; exit 1; }

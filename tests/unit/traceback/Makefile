@@ -1,14 +1,16 @@
 # Traceback and output formatter unit test at every list size
-ROOT      := $(abspath ../../..)
-TOOLS_DIR := $(ROOT)/tools
-BUILD     ?= $(ROOT)/build/unit_test/traceback
-CASES     ?= $(ROOT)/tests/cases/unit_traceback
+ROOT       := $(abspath ../../..)
+RTL_DIR    ?= $(ROOT)/rtl
+BUILD_ROOT ?= $(ROOT)/build
+TOOLS_DIR  := $(ROOT)/tools
+BUILD      ?= $(BUILD_ROOT)/unit_test/traceback
+CASES      ?= $(ROOT)/tests/cases/unit_traceback
 
 include $(TOOLS_DIR)/tools.mk
 include $(TOOLS_DIR)/units.mk
 
-TRACEBACK_RTL := $(addprefix $(ROOT)/rtl/,polar_pkg.sv mem_sp128x64.sv interleaver_table.sv crc_syndrome.sv traceback.sv)
-RTL := $(TRACEBACK_RTL) $(ROOT)/rtl/out_fmt.sv
+TRACEBACK_RTL := $(addprefix $(RTL_DIR)/,polar_pkg.sv mem_sp128x64.sv interleaver_table.sv crc_syndrome.sv traceback.sv)
+RTL := $(TRACEBACK_RTL) $(RTL_DIR)/out_fmt.sv
 MACROS := $(ROOT)/macros/fakeram7_128x64.v
 
 LIST_SIZES ?= 4 5 6 7 8
@@ -46,8 +48,8 @@ unused-parent-negative: $(BUILD)/L5/Vtb_traceback
 out-last-negative:
 	mkdir -p $(NEGATIVE)
 	sed 's/out_last <= skid_valid ? skid_last : push \&\& word_last;/out_last <= skid_valid ? skid_last : word_last;/' \
-	  $(ROOT)/rtl/out_fmt.sv > $(NEGATIVE)/out_fmt.sv
-	! cmp -s $(ROOT)/rtl/out_fmt.sv $(NEGATIVE)/out_fmt.sv || { echo "FAIL: out_fmt.sv not changed"; exit 1; }
+	  $(RTL_DIR)/out_fmt.sv > $(NEGATIVE)/out_fmt.sv
+	! cmp -s $(RTL_DIR)/out_fmt.sv $(NEGATIVE)/out_fmt.sv || { echo "FAIL: out_fmt.sv not changed"; exit 1; }
 	cd $(NEGATIVE) && $(call sim_unit,$(TRACEBACK_RTL) $(NEGATIVE)/out_fmt.sv $(MACROS) $(CURDIR)/tb_traceback.sv,tb_traceback,LIST_SIZE=4,+vectors=$(CASES)/vectors_L4.txt) \
 	  > $(NEGATIVE)/out_last.log 2>&1; \
 	  status=$$?; grep -m 1 "out_last unknown after reset" $(NEGATIVE)/out_last.log \
@@ -63,7 +65,7 @@ four_state:
 
 synth:
 	$(call synth_unit,traceback,$(TRACEBACK_RTL))
-	$(call synth_unit,out_fmt,$(ROOT)/rtl/polar_pkg.sv $(ROOT)/rtl/out_fmt.sv)
+	$(call synth_unit,out_fmt,$(RTL_DIR)/polar_pkg.sv $(RTL_DIR)/out_fmt.sv)
 
 cases:
 	python3 $(CASES)/generate.py
