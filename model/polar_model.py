@@ -21,6 +21,10 @@ METRIC_SAT = 4094
 OFFSET_MAX = 65535
 CODE_LENGTHS = {0: 128, 1: 256, 2: 512}
 LIST_SIZES = (4, 5, 6, 7, 8)
+# leaf loop of an information leaf, in core_clk cycles: 11 at 1.1 GHz, 12 in
+# the 1.25 GHz grade, whose sorter takes an eighth cycle
+LEAF_LOOP_CYCLES = 11
+LEAF_LOOPS = (11, 12)
 # sorter key of a missing path, above every metric
 PAD_KEY = 1 << 12
 
@@ -393,6 +397,8 @@ class DecodeResult:
     steps: list = field(default_factory=list)
     early_stop: bool = False
     stop_leaf: int = None
+    sorted_leaves: int = 0
+    loop_cycles: int = 0
 
 
 # distributed CRC pruning
@@ -550,14 +556,18 @@ def _trace_path(steps, slot):
     return reversed_bits[::-1]
 
 
-def decode(desc, llrs, patterns, list_size=8, crc_pruning=False):
+def decode(desc, llrs, patterns, list_size=8, crc_pruning=False, leaf_loop=LEAF_LOOP_CYCLES):
     """Decode one codeword.
 
     desc is a Descriptor or a 64-bit word, llrs holds the N channel LLRs
     (-32 to 31) and patterns the 16 pattern slots, None for a slot that is not
     loaded at decode start. crc_pruning is CONTROL bit 0 of the final
-    revision as it was sampled with the descriptor.
+    revision as it was sampled with the descriptor. leaf_loop is the loop
+    length of an information leaf; the outputs do not depend on it, and
+    loop_cycles gives the cycles that the decoded leaves spent beyond the
+    11-cycle loop of the 1.1 GHz grade.
     """
+    check_leaf_loop(leaf_loop)
     if not isinstance(desc, Descriptor):
         desc = Descriptor.unpack(int(desc))
     if descriptor_error(desc, patterns):
@@ -571,6 +581,7 @@ def decode(desc, llrs, patterns, list_size=8, crc_pruning=False):
     pruning = _CrcPruning(desc.a_len, desc.rnti, list_size) if crc_pruning else None
     decoder = _ListDecoder(llrs, pattern, list_size, pruning).run()
     info_steps = [s for s in decoder.steps if s.info_mask]
+    loop = {"sorted_leaves": len(info_steps), "loop_cycles": len(info_steps) * (leaf_loop - LEAF_LOOP_CYCLES)}
 
     # every path failed a CRC bit: status only, metric 0
     if decoder.stop_leaf is not None:
@@ -584,6 +595,7 @@ def decode(desc, llrs, patterns, list_size=8, crc_pruning=False):
             steps=decoder.steps,
             early_stop=True,
             stop_leaf=decoder.stop_leaf,
+            **loop,
         )
 
     # traceback and CRC of every path
@@ -615,7 +627,42 @@ def decode(desc, llrs, patterns, list_size=8, crc_pruning=False):
         offset=decoder.offset,
         tb_words=tb_words,
         steps=decoder.steps,
+        **loop,
     )
+
+
+# leaf-loop cycles
+
+def check_leaf_loop(leaf_loop):
+    if leaf_loop not in LEAF_LOOPS:
+        raise ValueError(f"a leaf loop of {leaf_loop} cycles is not built")
+
+
+def leaf_masks(desc, patterns):
+    """The 4-bit information mask of every leaf in decoding order, u_j in bit j."""
+    if not isinstance(desc, Descriptor):
+        desc = Descriptor.unpack(int(desc))
+    bits = pattern_array(patterns[desc.pattern])[:desc.n].reshape(-1, 4).astype(int)
+    return [int(leaf @ [1, 2, 4, 8]) for leaf in bits]
+
+
+def sorted_leaves(desc, patterns):
+    """Leaves that pass the sorter: those with an information bit.
+
+    A descriptor with an error decodes no leaf, so it has none.
+    """
+    if not isinstance(desc, Descriptor):
+        desc = Descriptor.unpack(int(desc))
+    if descriptor_error(desc, patterns):
+        return 0
+    return sum(mask != 0 for mask in leaf_masks(desc, patterns))
+
+
+def loop_cycles(desc, patterns, leaf_loop=LEAF_LOOP_CYCLES):
+    """Cycles a decode takes beyond those of the 11-cycle leaf loop, one per
+    sorted leaf and added loop cycle, without CRC pruning."""
+    check_leaf_loop(leaf_loop)
+    return sorted_leaves(desc, patterns) * (leaf_loop - LEAF_LOOP_CYCLES)
 
 
 # channel
