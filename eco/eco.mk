@@ -41,3 +41,30 @@ dcrc-patch-test:
 	else \
 	  grep "does not apply" $(DCRC_DIR)/patch_test.log; \
 	fi
+
+# 1.25 GHz grade: the base RTL with eco/g1250.patch applied, in build/g1250/rtl
+G1250_DIR   := build/g1250
+G1250_FILES := eco/g1250.f
+
+.PHONY: g1250-rtl
+g1250-rtl:
+	rm -rf $(G1250_DIR)/rtl
+	mkdir -p $(G1250_DIR)
+	cp -r rtl $(G1250_DIR)/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(G1250_DIR) < eco/g1250.patch \
+	  || { echo "eco/g1250.patch does not apply to rtl/"; exit 1; }
+	@if find $(G1250_DIR)/rtl -name '*.rej' | grep -q .; then echo "rejected hunks in $(G1250_DIR)/rtl"; exit 1; fi
+	@for file in $$(cat $(G1250_FILES)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+# Lint of the patched RTL at the smallest, the planned and the largest list size
+.PHONY: g1250-lint
+g1250-lint: g1250-rtl
+	for size in 4 5 8; do \
+	  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-COMBDLY -GLIST_SIZE=$$size --top-module polar_dec \
+	    -f $(G1250_FILES) macros/*.v tests/models/ICGx1_ASAP7_75t_R.v || exit 1; \
+	done
+
+# The unit tests on the patched RTL, in build folders of their own
+.PHONY: g1250-units
+g1250-units: g1250-rtl
+	$(MAKE) -C tests/unit test RTL_DIR=$(abspath $(G1250_DIR))/rtl BUILD_ROOT=$(abspath $(G1250_DIR))/unit
