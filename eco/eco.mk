@@ -68,3 +68,8 @@ g1250-lint: g1250-rtl
 .PHONY: g1250-units
 g1250-units: g1250-rtl
 	$(MAKE) -C tests/unit test RTL_DIR=$(abspath $(G1250_DIR))/rtl BUILD_ROOT=$(abspath $(G1250_DIR))/unit
+
+# The base bench on the patched RTL, at the grade's period
+.PHONY: g1250-bench
+g1250-bench: g1250-rtl
+	PYTHON=$(PYTHON) sh eco/g1250_bench.sh $(G1250_FILES) $(G1250_DIR)/bench
