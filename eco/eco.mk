@@ -73,3 +73,9 @@ g1250-units: g1250-rtl
 .PHONY: g1250-bench
 g1250-bench: g1250-rtl
 	PYTHON=$(PYTHON) sh eco/g1250_bench.sh $(G1250_FILES) $(G1250_DIR)/bench
+
+# Cycles of each codeword of the grade's bench runs against the base RTL's,
+# with the model's count of sorted leaves between them
+.PHONY: g1250-cycles
+g1250-cycles: g1250-rtl
+	PYTHON=$(or $(MODEL_PYTHON),build/venv/bin/python) sh eco/g1250_cycles.sh $(G1250_FILES) $(G1250_DIR)/cycles
