@@ -74,6 +74,17 @@ g1250-units: g1250-rtl
 g1250-bench: g1250-rtl
 	PYTHON=$(PYTHON) sh eco/g1250_bench.sh $(G1250_FILES) $(G1250_DIR)/bench
 
+# Worst setup slack of each leaf-loop stage and of every unit at a placed
+# checkpoint of the grade (STAGES_CHECKPOINT, 3_3_place_detail by default)
+STAGES_CHECKPOINT ?= 3_3_place_detail
+.PHONY: g1250-stages
+g1250-stages: $(RESULTS)/$(STAGES_CHECKPOINT).odb
+	STAGES_CHECKPOINT=$(STAGES_CHECKPOINT) STAGES_OUT=$(abspath $(REPORTS))/stages_$(STAGES_CHECKPOINT).txt \
+	  $(PNR) eco/g1250_stages.tcl > $(LOGS)/stages_$(STAGES_CHECKPOINT).log 2>&1 \
+	  || { tail -20 $(LOGS)/stages_$(STAGES_CHECKPOINT).log; exit 1; }
+	$(PYTHON) eco/g1250_stages.py $(REPORTS)/stages_$(STAGES_CHECKPOINT).txt > $(REPORTS)/stages_$(STAGES_CHECKPOINT).rpt
+	cat $(REPORTS)/stages_$(STAGES_CHECKPOINT).rpt
+
 # Cycles of each codeword of the grade's bench runs against the base RTL's,
 # with the model's count of sorted leaves between them
 .PHONY: g1250-cycles
