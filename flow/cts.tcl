@@ -5,8 +5,9 @@ open_checkpoint 3_3_place_detail 0 1
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Hold repair may use the delay cells that the smallest-size rule bars
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold repair may use the delay cells that the smallest-size rule bars,
+# in LVT and RVT only
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # The SRAM clock pins leave the nets that the tree builder sees, which would
 # otherwise put them on a tree of their own 150 ps ahead of the registers.
@@ -63,6 +64,68 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# Clock trunk in SLVT. In the 1.25 GHz grade the tree builder's register
+# tree reaches 270 to 285 ps, past a third of the period, and how deep it
+# builds (7 to 10 levels) moves with the placement. So its cells take their
+# SLVT twins level by level from the port until the latest register, timed
+# without derates as the clock-tree targets are, lies clock_insertion_reserve
+# under the bound. Routing added about 7 ps to the latest register. The rest
+# of the tree stays LVT.
+proc latest_register {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set clock_trunk_levels 0
+if {$slvt_flavour} {
+  set aim [expr {[get_property [get_clocks core_clk] period] / 3.0 - $clock_insertion_reserve}]
+  unset_timing_derate
+  set latest [latest_register]
+  set level {}
+  foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend level [$iterm getInst]
+    }
+  }
+  set trunk 0
+  for {set depth 0} {$latest > $aim && [llength $level]} {incr depth} {
+    set next {}
+    foreach inst $level {
+      set twin [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+      if {$twin eq "NULL"} {
+        error "cts: no SLVT twin of [[$inst getMaster] getName] for [$inst getName]"
+      }
+      $inst swapMaster $twin
+      incr trunk
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set latest [latest_register]
+    puts [format "cts: trunk level %d in SLVT (%d cells), latest register %.1f ps, aim %.1f" $depth [llength $level] $latest $aim]
+    set level $next
+  }
+  set clock_trunk_levels $depth
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # The SRAMs get a clock tree of their own: a root buffer amid them, a tree
 # that the builder balances over their clock pins, and a feed from beside
@@ -158,6 +221,30 @@ estimate_parasitics -placement
 set sram_pin_list [lmap iterm $sram_pins { pin_of $iterm }]
 set arrival [mean_arrival $sram_pin_list]
 puts [format "cts: SRAM tree alone at %.1f ps, target %.1f" $arrival $target]
+
+# The SRAM tree takes SLVT at the levels where the register tree has it,
+# counted from its feed, so that both trees scale alike between the
+# corners; the delay chain below then sets the lead in LVT. With an LVT
+# SRAM tree under an SLVT trunk the lead was 36 ps at SS but 30 ps at FF,
+# 1.4 ps inside the fast window, because SLVT cells gain less from SS to FF
+# (a BUFx12f takes 0.66 of its SS delay at FF in SLVT, 0.62 in LVT).
+set level [list $head]
+for {set depth 0} {$depth < $clock_trunk_levels && [llength $level]} {incr depth} {
+  set next {}
+  foreach inst $level {
+    $inst swapMaster [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$sink getMaster] getName]]} {
+        lappend next $sink
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set arrival [mean_arrival $sram_pin_list]
+  puts [format "cts: SRAM tree level %d in SLVT (%d cells), pins at %.1f ps" $depth [llength $level] $arrival]
+  set level $next
+}
 
 # Lengthen the chain beside the SRAM root while the pins stay early. Each
 # link takes the buffer size that brings the pins nearest the target, and

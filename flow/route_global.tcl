@@ -148,6 +148,7 @@ set domain_taps [dict create]
 set tree_gates {}
 walk_tree $clock_net root root
 report_gates "before" $balance_report $clock_net
+set all_before [register_arrivals $clock_net]
 set register_mean [mean [register_arrivals $clock_net]]
 
 # Every gated branch is a candidate, the outer gates first and then the
@@ -256,15 +257,42 @@ foreach row $late {
 puts $balance_report [format "skew expected %.1f ps" [expr {$high - $low}]]
 
 global_route -start_incremental
+set undo {}
 foreach move $moves {
   lassign $move node tap lateness gain count
   set clock_pin [input_iterm $node]
+  lappend undo [list $clock_pin [$clock_pin getNet]]
   $clock_pin disconnect
   $clock_pin connect [$tap getNet]
   puts $balance_report [format "%s (%d registers): %+.1f ps, clock from %s, %.1f ps earlier" \
     [$node getName] $count $lateness [[$tap getInst] getName] $gain]
 }
 puts "route_global: [llength $moves] late clock subtrees moved to earlier taps"
+
+# The moves assume that a tap keeps its arrival with a gate more on its net.
+# In the 1.25 GHz grade two gates moved onto one leaf net made the gate
+# already there 16 ps later, and the skew grew from 21.3 to 33.1 ps. There
+# the moves are routed and timed first, and all are taken back if the
+# register skew grows.
+if {$clock_balance_check && [llength $moves]} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  unset_timing_derate
+  set arrivals [register_arrivals $clock_net]
+  set before_skew [expr {[lindex [lsort -real $all_before] end] - [lindex [lsort -real $all_before] 0]}]
+  set after_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  global_route -start_incremental
+  if {$after_skew > $before_skew} {
+    foreach entry $undo {
+      lassign $entry clock_pin net
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    puts $balance_report [format "moves taken back: register skew %.1f ps with them, %.1f ps before" $after_skew $before_skew]
+  } else {
+    puts $balance_report [format "moves kept: register skew %.1f ps with them, %.1f ps before" $after_skew $before_skew]
+  }
+}
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 

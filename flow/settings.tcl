@@ -90,11 +90,31 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "dcrc"} {
 }
 
 # The 1.25 GHz grade maps to LVT alone. RVT stays loaded for the port
-# drivers that the constraints name, and SLVT comes in only where a path
-# needs it, by a swap after placement.
+# drivers that the constraints name. SLVT is loaded but barred, and only the
+# clock trunk takes it (see cts.tcl). Its drop peaked at 2.98% on the
+# SRAMs' supply pins with the base's grid, where the M7 to M8 vias over the
+# path memories were the narrowest part of the way down, so its M8 straps
+# stand at half the M9 pitch. M8 carries no signals.
+set slvt_flavour 0
+set clock_insertion_reserve 15
+set clock_balance_check 0
+set m8_pitch 9.72
+set m8_spacing 2.4
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
-  lappend dont_use *_ASAP7_75t_R
+  lappend dont_use *_ASAP7_75t_R *_ASAP7_75t_SL
   set synth_dont_use [concat $dont_use SDF*]
+  foreach corner {SS FF} list {slow_libs fast_libs} {
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+      lappend $list $lib_dir/asap7sc7p5t_${group}_SLVT_${corner}_nldm_$date.lib.gz
+    }
+    lappend $list $lib_dir/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib
+  }
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds
+  set slvt_flavour 1
+  set clock_balance_check 1
+  set m8_pitch 4.86
+  set m8_spacing 0.83
 }
 
 # Clock tree. The register skew target is clock_max_skew at both corners
@@ -108,8 +128,9 @@ set hold_margin 5
 set routing_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
 # Fill, in both flavours: a gap beside an LVT cell takes LVT fill
+set fill_flavours [expr {$slvt_flavour ? {L R SL} : {L R}}]
 set fill_cells {}
-foreach flavour {L R} {
+foreach flavour $fill_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
