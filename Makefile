@@ -173,7 +173,7 @@ include eco/eco.mk
 MODEL_PYTHON ?= build/venv/bin/python
 CI_CHECKS    ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc release handoff handoff-views
+.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc signoff-g1250 release handoff handoff-views
 ci: ci-model ci-units ci-signoff ci-layout
 
 ci-model:
@@ -185,13 +185,15 @@ ci-units:
 ci-signoff: dcrc-rtl
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/ci_signoff -j $(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml --only lock,design,bench --out build/ci_signoff_dcrc -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN)_g1250.toml --only lock,design,bench --out build/ci_signoff_g1250 -j $(THREADS)
 
 ci-layout: finish
 	$(MAKE) check-route check-route-test early check check-test equivalence equivalence-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack --out build/ci_slack -j $(THREADS)
 
-# Hand-off views of both revisions: GDS, LEF, Liberty at each corner,
-# netlist, SPEF and SDC, in build/handoff/base and build/handoff/dcrc. Each
+# Hand-off views of both revisions and of the 1.25 GHz grade: GDS, LEF,
+# Liberty at each corner, netlist, SPEF, SDC and scan DEF, in
+# build/handoff/base, build/handoff/dcrc and build/handoff/g1250. Each
 # corner's Liberty is written in a session of its own, so that no other
 # corner's delays leak into it, and the LEF's obstructions leave the notch
 # free.
@@ -199,6 +201,7 @@ HANDOFF := build/handoff/$(VARIANT)
 handoff: dcrc-rtl
 	$(MAKE) VARIANT=base handoff-views
 	$(MAKE) VARIANT=dcrc handoff-views
+	$(MAKE) VARIANT=g1250 handoff-views
 	sh tests/cases/lef_notch/run.sh build/handoff/base/polar_dec.lef
 	$(MAKE) VARIANT=base scandef-test
 
@@ -218,11 +221,11 @@ handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 signoff/$(DESIGN).sources.toml: $(RESULTS)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(RESULTS)/6_final.def $@
 
-# The whole sign-off of both revisions from a clean build, the base first,
-# each with our own layout checks. A release is the same with the sign-off
-# command's release bars.
+# The whole sign-off of both revisions and of the 1.25 GHz grade from a
+# clean build, the base first, each with our own layout checks. A release is
+# the same with the sign-off command's release bars.
 SIGNOFF_FLAGS ?=
-signoff: signoff-base signoff-dcrc
+signoff: signoff-base signoff-dcrc signoff-g1250
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -234,6 +237,10 @@ signoff-base: gds signoff/$(DESIGN).sources.toml
 signoff-dcrc: signoff-base dcrc-rtl
 	$(MAKE) VARIANT=dcrc gds check check-route layout-tests equivalence
 	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_dcrc -j $(THREADS)
+
+signoff-g1250: signoff-base
+	$(MAKE) VARIANT=g1250 gds check check-route layout-tests equivalence
+	$(SIGNOFF) run signoff/$(DESIGN)_g1250.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_g1250 -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff_early

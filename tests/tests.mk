@@ -52,7 +52,7 @@ RESET_DIR := $(TARGETS_DIR)/reset
 
 $(RESET_DIR)/rtl.f: FORCE
 	@test -f $(RESULTS)/1_synth.v || { echo "missing $(RESULTS)/1_synth.v"; exit 1; }
-	$(PYTHON) tests/reset/reset.py prepare design.json $(RESULTS)/1_synth.v flow/settings.tcl $(RESET_DIR)
+	$(PYTHON) tests/reset/reset.py prepare $(DESIGN_JSON) $(RESULTS)/1_synth.v flow/settings.tcl $(RESET_DIR)
 
 $(RESET_DIR)/rtl.log: $(RESET_DIR)/rtl.f
 	$(call sim_rtl,$(RESET_DIR)/rtl.f,reset_tb) > $@ 2>&1; echo $$? > $(RESET_DIR)/rtl.status
