@@ -57,7 +57,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(FLOW_HOOK_FILES)
 .DELETE_ON_ERROR:
 PHONY_TRIAL := trial-report
 .PHONY: $(PHONY_TRIAL) all synth floorplan pdn scan_swap place_global scan_stitch place place_detail \
-        cts route_global route route_detail finish gds image check check-test check-route check-route-test \
+        cts route_global route route_detail eco finish gds image check check-test check-route check-route-test \
         early clean FORCE
 
 all: place image check
@@ -93,6 +93,7 @@ STAGE_OUT_place_detail := 3_3_place_detail.odb
 STAGE_OUT_cts          := 4_cts.odb
 STAGE_OUT_route_global := 5_1_route_global.odb
 STAGE_OUT_route_detail := 5_2_route_detail.odb
+STAGE_OUT_eco          := 5_3_eco.odb
 STAGE_OUT_finish       := 6_final.odb
 
 # Synthesis
@@ -112,7 +113,8 @@ $(eval $(call layout_stage,place_detail,flow/place_detail.tcl,3_3_place_detail.o
 $(eval $(call layout_stage,cts,flow/cts.tcl,4_cts.odb,place_detail))
 $(eval $(call layout_stage,route_global,flow/route_global.tcl,5_1_route_global.odb,cts))
 $(eval $(call layout_stage,route_detail,flow/route_detail.tcl,5_2_route_detail.odb,route_global))
-$(eval $(call layout_stage,finish,flow/finish.tcl,6_final.odb,route_detail))
+$(eval $(call layout_stage,eco,flow/eco.tcl,5_3_eco.odb,route_detail))
+$(eval $(call layout_stage,finish,flow/finish.tcl,6_final.odb,eco))
 
 place: place_detail
 route: route_detail
@@ -124,14 +126,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py $(RESULTS)/6_final.def $@ flow/settings.tcl > $(LOGS)/merge_gds.log 2>&1 || (tail -20 $(LOGS)/merge_gds.log; exit 1)
 
 # Pictures of the placed and the routed layout, drawn by OpenROAD and brought
-# under 300 kB by ImageMagick
-image: doc/images/placed.png doc/images/routed.png
-doc/images/placed.png: $(RESULTS)/3_3_place_detail.odb flow/image.tcl | doc/images
+# under 300 kB by ImageMagick. The base's carry no prefix.
+IMAGE_PREFIX := $(if $(filter base,$(VARIANT)),,$(VARIANT)_)
+image: doc/images/$(IMAGE_PREFIX)placed.png doc/images/$(IMAGE_PREFIX)routed.png
+doc/images/$(IMAGE_PREFIX)placed.png: $(RESULTS)/3_3_place_detail.odb flow/image.tcl | doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(RESULTS)/placed.def) IMAGE_NETS=false IMAGE=$(abspath $(REPORTS))/placed_full.png \
 	  openroad -no_init -exit flow/image.tcl > $(LOGS)/image_placed.log 2>&1 || (tail -20 $(LOGS)/image_placed.log; exit 1)
 	convert $(REPORTS)/placed_full.png -resize 50% -colors 16 $@
 
-doc/images/routed.png: $(RESULTS)/6_final.odb flow/image.tcl | doc/images
+doc/images/$(IMAGE_PREFIX)routed.png: $(RESULTS)/6_final.odb flow/image.tcl | doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(RESULTS)/6_final.def) IMAGE_NETS=true IMAGE=$(abspath $(REPORTS))/routed_full.png \
 	  openroad -no_init -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || (tail -20 $(LOGS)/image_routed.log; exit 1)
 	convert $(REPORTS)/routed_full.png -resize 50% -colors 16 $@

@@ -157,8 +157,12 @@ proc mean_arrival {pins} {
   expr {$sum / $count}
 }
 
-set sram_clock_lead 40
-set sram_chain_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# In the 1.25 GHz grade both trees are mostly SLVT, and the fast corner
+# keeps about 0.8 of the slow corner's lead against 0.6 in LVT, so a lead
+# of 37 to 40 ps at SS came 30 to 33 ps at FF, at the top of the fast
+# window. The grade aims at 28 ps, which leaves both corners inside theirs
+# by 8 ps or more.
+set sram_clock_lead [expr {$slvt_flavour ? 28 : 40}]
 set sram_pins {}
 set macro_names [dict create]
 foreach pair $macro_clocks {
@@ -224,10 +228,11 @@ puts [format "cts: SRAM tree alone at %.1f ps, target %.1f" $arrival $target]
 
 # The SRAM tree takes SLVT at the levels where the register tree has it,
 # counted from its feed, so that both trees scale alike between the
-# corners; the delay chain below then sets the lead in LVT. With an LVT
+# corners; the delay chain below then sets the lead. With an LVT
 # SRAM tree under an SLVT trunk the lead was 36 ps at SS but 30 ps at FF,
 # 1.4 ps inside the fast window, because SLVT cells gain less from SS to FF
 # (a BUFx12f takes 0.66 of its SS delay at FF in SLVT, 0.62 in LVT).
+set sram_levels {}
 set level [list $head]
 for {set depth 0} {$depth < $clock_trunk_levels && [llength $level]} {incr depth} {
   set next {}
@@ -243,7 +248,15 @@ for {set depth 0} {$depth < $clock_trunk_levels && [llength $level]} {incr depth
   estimate_parasitics -placement
   set arrival [mean_arrival $sram_pin_list]
   puts [format "cts: SRAM tree level %d in SLVT (%d cells), pins at %.1f ps" $depth [llength $level] $arrival]
+  lappend sram_levels $level
   set level $next
+}
+
+# The chain stands between the feed and the root, so where those are SLVT
+# it is too
+set sram_chain_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {$clock_trunk_levels > 1} {
+  set sram_chain_cells [string map {_ASAP7_75t_L _ASAP7_75t_SL} $sram_chain_cells]
 }
 
 # Lengthen the chain beside the SRAM root while the pins stay early. Each
@@ -288,6 +301,28 @@ while {$arrival < $target - 10 && $links < 16} {
   }
   set last_net $link_net
 }
+# A link moves the pins by 20 ps or more, so where they stay more than 5 ps
+# early the SRAM tree's lowest SLVT levels go back to LVT, one at a time
+# while that brings the pins nearer the target. A lead of 48 ps at the
+# estimate had put the fast corner 0.2 ps inside its window.
+for {set depth [expr {[llength $sram_levels] - 1}]} {$depth > 0 && $arrival < $target - 5} {incr depth -1} {
+  set cells [lindex $sram_levels $depth]
+  foreach inst $cells {
+    $inst swapMaster [$db findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]]
+  }
+  estimate_parasitics -placement
+  set later [mean_arrival $sram_pin_list]
+  if {abs($later - $target) >= abs($arrival - $target)} {
+    foreach inst $cells {
+      $inst swapMaster [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+    }
+    estimate_parasitics -placement
+    break
+  }
+  set arrival $later
+  puts [format "cts: SRAM tree level %d back in LVT (%d cells), pins at %.1f ps" $depth [llength $cells] $arrival]
+}
+
 global_connect
 set arrivals [lmap pin $sram_pin_list { get_property $pin arrival_max_rise }]
 puts [format "cts: SRAM clock pins at %.1f ps on average (%.1f to %.1f) after %d chain cells, register mean %.1f" \

@@ -1,6 +1,6 @@
 # polar_dec final views
 source $::env(FLOW_DIR)/common.tcl
-open_checkpoint 5_2_route_detail 1 1
+open_checkpoint 5_3_eco 1 1
 
 filler_placement $fill_cells
 global_connect

@@ -94,10 +94,12 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "dcrc"} {
 # clock trunk takes it (see cts.tcl). Its drop peaked at 2.98% on the
 # SRAMs' supply pins with the base's grid, where the M7 to M8 vias over the
 # path memories were the narrowest part of the way down, so its M8 straps
-# stand at half the M9 pitch. M8 carries no signals.
+# stand at half the M9 pitch. M8 carries no signals. Straps of 1 um and
+# wider want 1 um between them, so at that pitch they are 1.43 um wide.
 set slvt_flavour 0
 set clock_insertion_reserve 15
 set clock_balance_check 0
+set m8_width 1.6
 set m8_pitch 9.72
 set m8_spacing 2.4
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
@@ -113,8 +115,9 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds
   set slvt_flavour 1
   set clock_balance_check 1
+  set m8_width 1.43
   set m8_pitch 4.86
-  set m8_spacing 0.83
+  set m8_spacing 1.0
 }
 
 # Clock tree. The register skew target is clock_max_skew at both corners
@@ -123,6 +126,10 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
 set clock_max_skew 30
 set clock_tree_skew 20
 set hold_margin 5
+
+# Timing ECO on the routed database: setup slack that the grade's SLVT swaps
+# aim to keep in hand
+set eco_setup_margin 5
 
 # Global routing: share of each layer's tracks held back for the detailed router
 set routing_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
