@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 6.48 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 3.24 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.2 -pitch 6.48 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_spacing -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 9.72 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
