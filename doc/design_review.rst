@@ -6,9 +6,10 @@ They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan against the requirements added cases D1 to
 D5. The change to any list size from 4 to 8 and the absorption of the final
 revision were reviewed in the same way against the design as built at list
-size 4, which added C1 to C4. The table keeps each finding, the fix taken into the plan and the
-specification, and the test or run that covers it. A row whose test is not yet
-written says so.
+size 4, which added C1 to C4. The 1.25 GHz speed grade was reviewed against
+the released base's sign-off timing, which added S1 to S3. The table keeps
+each finding, the fix taken into the plan and the specification, and the
+test or run that covers it. A row whose test is not yet written says so.
 
 Findings
 --------
@@ -213,3 +214,38 @@ Findings
        again from the new base netlist.
      - ``r09-l5-freeze``: 231.768 x 154.440 um at 52.83%, held by the
        floorplan check
+   * - S1
+     - At 800 ps the leaf loop misses in every stage of the released base:
+       5,605 of 25,011 setup endpoints have less than 109 ps of slack at
+       909 ps, about 700 ps short over the eleven stages. SLVT on the
+       failing cones alone would pass the 28% cap.
+     - serious
+     - Two netlists are placed at 800 ps first, the released RTL mapped to
+       LVT alone and the RTL with an eighth sorter cycle; the patch is taken
+       unless the first lies within 5% of the period with SLVT under 20%.
+     - ``r27-g1250-trials``: the released RTL at LVT placed at -2.3 ps with
+       4 failing endpoints (65 cells on their paths), so it was taken; the
+       patch placed at +17.9 ps. The grade's sign-off at 800 ps
+       (``r28-g1250-closure``)
+   * - S2
+     - An RTL change of the grade put into ``rtl/`` would change the 1.1 GHz
+       base's cycle counts, cells and layout, so the released figures would
+       no longer rebuild.
+     - serious
+     - Every RTL change of the grade is a patch in ``eco/`` applied to a copy
+       of ``rtl/``; the 1.1 GHz revisions keep their RTL.
+     - the grade took the released RTL, and the trial's patch is
+       ``eco/g1250.patch`` (``make g1250-rtl``, ``g1250-bench``,
+       ``g1250-cycles``); the base and final revision rebuilt to the
+       recorded DEFs bit for bit after the grade's flow changes
+       (``r28-g1250-closure``)
+   * - S3
+     - The clock tree is worth about 7 ps of setup, not 28, and the SRAM
+       clock lead has 8.8 ps of room at SS, so a register tree shortened
+       for setup would bring the SRAM input hold back on some 3,200 pins.
+     - serious
+     - The tree is shortened only to the insertion bound, a third of the
+       period, and the SRAM tree is built again in the same buffers so that
+       its lead stays in its windows at SS and FF.
+     - the clock-tree targets on the grade's extracted layout
+       (``make VARIANT=g1250 clock-tree``, ``r28-g1250-closure``)

@@ -8,6 +8,8 @@ store and one 256x32 for the frozen patterns). It comes in two revisions,
 the base and the final revision ``dcrc`` with distributed CRC pruning. Both
 are placed by the same floorplan on the same outline, with the same pins,
 macros and power grid, so one slot in the parent takes either of them. The
+base also comes as a 1.25 GHz grade for the same slot (The 1.25 GHz
+grade, below). The
 function at the ports is defined in the polar_dec interface, and the pruning
 in the polar_dec final revision.
 
@@ -410,3 +412,55 @@ therefore are estimates and are marked so wherever they appear:
   SRAM arcs inside the hand-off Liberty views
 * the power at the workload, most of which is SRAM power
 * the static IR drop, which rests on that power
+
+The 1.25 GHz grade
+------------------
+
+The grade (``g1250``) is the base at a ``core_clk`` of 800 ps (1.25 GHz) at
+SS, 0.63 V, 100 C. It has the base's RTL, ports, outline, pin positions,
+macros and M9 supply straps, so it takes the base's slot in the parent with
+no change, and sign-off's ``frozen`` check finds no change of pins or
+outline against the base's routed layout. Its cycle counts are the base's,
+so a 512-LLR codeword's latency of at most 1,949 cycles takes 1.56 us
+instead of 1.77 us. ``make VARIANT=g1250`` builds it into
+``build/polar_dec_g1250``, and ``make handoff`` writes its views into
+``build/handoff/g1250`` under the same file names as the base's.
+
+Everything else is held as in the 1.1 GHz grade: 30 ps of setup and 8 ps of
+hold uncertainty, the 5% derates, 10% on the SRAM views, ``ring_clk`` at
+5 ns, shift at 10 ns, and the port budgets in absolute time (360 ps, 450 ps
+and 2.5 ns, table above), which take a larger share of the shorter period.
+The bounds that the 1.1 GHz constraints set at one period (each reset pin
+to its synchronizer's clear, and the skew between the bits of each
+crossing) are 800 ps. The grade's constraints are
+``constraints/func_g1250.sdc``; shift mode is the base's.
+
+==================================  ===========================  =================================
+item                                1.1 GHz base (``r23``)       1.25 GHz grade (``r28``)
+==================================  ===========================  =================================
+``core_clk`` at SS                  909 ps                       800 ps
+reset and crossing bounds           909 ps                       800 ps
+cell flavours                       LVT and RVT                  LVT; SLVT on the clock trunk and
+                                                                 SRAM tree (407 cells) and on
+                                                                 cells of paths that missed after
+                                                                 routing (120); 0.56% of cells
+placed cells                        86,989                       94,076
+setup slack, SS                     +16.1 ps                     +6.9 ps
+hold slack, FF                      +8.3 ps                      +6.5 ps
+insertion delay, SS                 274.4 ps (bound 303 ps)      248.4 ps (bound 266.7 ps)
+register skew, SS and FF            27.6 ps, 26.0 ps             23.0 ps, 18.2 ps
+SRAM clock ahead of the mean, SS    28.8-37.7 ps                 28.1-33.9 ps
+SRAM clock ahead of the mean, FF    15.0-25.4 ps                 20.9-26.5 ps
+M8 supply straps                    1.6 um at 9.72 um            1.43 um at 4.86 um
+power at the workload               174.1 mW (estimate)          194.5 mW (estimate)
+static IR drop, VDD and VSS         2.69%, 2.30% (estimate)      2.09%, 2.23% (estimate)
+==================================  ===========================  =================================
+
+The M8 straps stand at half the M9 pitch because the grade's drop peaked
+on the SRAMs' supply pins at 2.98% with the base's grid. The M9 straps, and
+with them the supply pins and feed points, are the base's. The parent sees
+the larger current of the faster clock at the same points.
+
+The views are written as the base's are, each corner's Liberty in a
+session of its own. The scan chains have the base's lengths and ports, and
+the grade's scan DEF gives their order in its own layout.

@@ -36,6 +36,8 @@ r23-clock-signoff     whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --  
 r24-release           whole sign-off   +16.1 / +16.4   0      +8.3 / +8.5   --        0    --
 r25-drc-seeds         sign-off, part   --              --     --            --        0    --
 r26-mutant-proofs     formal proofs    --              --     --            --        --   --
+r27-g1250-trials      placement        -2.3 ps flow    -6.6   --            --        --   12,292 um2
+r28-g1250-closure     whole sign-off   +6.9 ps         0      +6.5 ps       --        0    12,618 um2
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and

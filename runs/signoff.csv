@@ -35,3 +35,18 @@ polar_dec_dcrc,setup_slack_ns,0.016411
 polar_dec_dcrc,synth_cells,87979
 polar_dec_dcrc,timed_endpoints,52384
 polar_dec_dcrc,wire_length_um,568038
+polar_dec_g1250,bench_n512_interval_cycles,1451
+polar_dec_g1250,bench_n512_latency_cycles,1949
+polar_dec_g1250,cell_area_um2,12618.3
+polar_dec_g1250,core_area_um2,34144.5
+polar_dec_g1250,die_area_um2,35794.2
+polar_dec_g1250,excepted_endpoints,360
+polar_dec_g1250,exceptions,16
+polar_dec_g1250,hold_slack_ns,0.006477
+polar_dec_g1250,max_delays_ns,6.709
+polar_dec_g1250,period_ns,0.8
+polar_dec_g1250,power_mw,194.507
+polar_dec_g1250,setup_slack_ns,0.006893
+polar_dec_g1250,synth_cells,79731
+polar_dec_g1250,timed_endpoints,50056
+polar_dec_g1250,wire_length_um,552299
