@@ -636,6 +636,36 @@ What was not run
   with cycle counts derived from the schedule, and it uses 128-LLR codewords
   only.
 
+1.25 GHz grade
+--------------
+
+The grade has the base's RTL, so its bench is the base's, run by the
+sign-off tool at the grade's 800 ps period (``designs/polar_dec_g1250.json``):
+all twelve entries pass, with the 512-LLR latency of 1,949 cycles and the
+interval of 1,451 cycles that the base reports. Its mutant draw killed 28
+of 30 (control 18 of 20), with the base's survivors 3 and 19, and coverage
+is the base's, 99.8% of lines and 99.6% of branches (``r28-g1250-closure``).
+The routed netlist is equivalent to the RTL with scan off, and the scan
+shift and four-state reset tests pass on its layout.
+
+The trial RTL with the eighth sorter cycle (``eco/g1250.patch``) was
+verified on its own, although the grade did not take it:
+
+* ``make g1250-bench`` runs the same twelve entries on the patched RTL at
+  800 ps. All pass, with a latency of 2,003 and an interval of 1,505
+  cycles.
+* ``make g1250-cycles`` compares the cycles of each codeword with the
+  base's. The 59 codewords that find the decoder idle take exactly the
+  model's count of sorted leaves more from last beat to status, and all 234
+  codewords without consumer stalls do so from decode start to status. A
+  count off by one cycle, the base RTL in the grade's place and the
+  11-cycle count each fail the check.
+* The model's leaf-loop option (``leaf_loop`` of 11 or 12 cycles) and its
+  count of sorted leaves have 30 tests of their own, and two wrong versions
+  of the model fail them.
+* ``make g1250-units`` runs the unit tests on the patched RTL at every list
+  size, and ``make g1250-lint`` lints it at 4, 5 and 8.
+
 What is not checked
 -------------------
 
