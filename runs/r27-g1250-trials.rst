@@ -55,9 +55,11 @@ does not need. It stays in ``eco/`` with its bench and cycle checks
 (``make g1250-bench``, ``make g1250-cycles``).
 
 The narrow cones that the review named at 800 ps all meet on the released
-RTL at LVT once placed and routed (sign-off of ``r28-g1250-closure``):
-``out_ready`` to the payload skid register +28.7 ps, ``llr_valid`` to the
-beat register +73.9 ps, and the write mask of path 4's memories +138.2 ps.
+RTL at LVT once placed and routed. On the grade's signed-off layout
+(``r28-g1250-closure``, timed on sign-off's netlist and SS parasitics)
+``out_ready`` to the payload skid register has +12.6 ps, ``llr_valid`` to
+the beat register +29.2 ps, and the write mask of path 4's memories
++204.4 ps.
 Their causes were RVT cells, which the LVT mapping removed, so no
 duplicated driver was needed.
 
