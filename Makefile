@@ -21,7 +21,6 @@ else ifeq ($(VARIANT),g1250)
 DESIGN_JSON ?= designs/$(DESIGN)_g1250.json
 BUILD_DIR   ?= build/$(DESIGN)_g1250
 CONFIG      ?= signoff/$(DESIGN)_g1250.toml
-FUNC_SDC    ?= constraints/func_g1250.sdc
 else
 DESIGN_JSON ?= design.json
 BUILD_DIR   ?= build/$(DESIGN)
@@ -31,7 +30,9 @@ export FLOW_VARIANT := $(VARIANT)
 # Set, not defaulted: a make of one revision called from the other would
 # otherwise take the caller's exported list
 RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-FUNC_SDC   ?= constraints/func.sdc
+# Set by the variant, not defaulted: a make of one variant called from
+# another would otherwise take the caller's exported constraints
+FUNC_SDC   := constraints/$(if $(filter g1250,$(VARIANT)),func_g1250,func).sdc
 SIGNOFF    ?= signoff
 
 TOOLS_DIR   := $(CURDIR)/tools
