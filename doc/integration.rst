@@ -271,9 +271,10 @@ ports                                      inside the block
 ``scan_mode``                              the outputs of both reset synchronizers
 =========================================  ================================================================
 
-``make handoff`` writes the views of the base into ``build/handoff/base``
-and those of the final revision into ``build/handoff/dcrc``. The file names
-are the same for both revisions.
+``make handoff`` writes the views of the base into ``build/handoff/base``,
+those of the final revision into ``build/handoff/dcrc`` and those of the
+1.25 GHz grade into ``build/handoff/g1250``. The file names are the same
+for all three.
 
 =======================  ================================================  =======================
 file                     contents                                          corner
@@ -315,7 +316,7 @@ file gives them, and every buffer and inverter between two flops, or between
 a flop and a port, stands in a comment at its place on the chain.
 ``make scandef-check`` holds the file to the chains that the shift test
 traces in the layout netlist and to those that OpenROAD's DEF reader takes
-from it. Both revisions agree on all 16 chains, and ``make scandef-test``
+from it. All three layouts agree on all 16 chains, and ``make scandef-test``
 shows that the check refuses a copy with two flops swapped and an inverter
 added.
 
