@@ -61,7 +61,10 @@ RTL at LVT once placed and routed. On the grade's signed-off layout
 the beat register +29.2 ps, and the write mask of path 4's memories
 +204.4 ps.
 Their causes were RVT cells, which the LVT mapping removed, so no
-duplicated driver was needed.
+duplicated driver was needed. The information-bit count of ``tree_ctrl``,
+the 1.1 GHz base's worst path (+16.1 ps at 909 ps), has +13.2 ps there at
+800 ps, so the grade keeps its ripple adder as well. On the patched RTL it
+placed at +35.6 ps and was left out of the patch.
 
 Not checked: the patched netlist was not taken past placement, so its
 clock tree, routing and sign-off are unknown.
