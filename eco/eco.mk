@@ -90,3 +90,18 @@ g1250-stages: $(RESULTS)/$(STAGES_CHECKPOINT).odb
 .PHONY: g1250-cycles
 g1250-cycles: g1250-rtl
 	PYTHON=$(or $(MODEL_PYTHON),build/venv/bin/python) sh eco/g1250_cycles.sh $(G1250_FILES) $(G1250_DIR)/cycles
+
+# Fixed base: the base RTL and testbench with eco/meco.patch applied, in
+# build/meco/rtl and build/meco/tb
+MECO_DIR   := build/meco
+MECO_FILES := eco/meco.f
+
+.PHONY: meco-rtl
+meco-rtl:
+	rm -rf $(MECO_DIR)/rtl $(MECO_DIR)/tb
+	mkdir -p $(MECO_DIR)
+	cp -r rtl tb $(MECO_DIR)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MECO_DIR) < eco/meco.patch \
+	  || { echo "eco/meco.patch does not apply to rtl/ and tb/"; exit 1; }
+	@if find $(MECO_DIR)/rtl $(MECO_DIR)/tb -name '*.rej' | grep -q .; then echo "rejected hunks in $(MECO_DIR)"; exit 1; fi
+	@for file in $$(cat $(MECO_FILES)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
