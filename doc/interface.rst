@@ -115,6 +115,13 @@ so the next codeword's beats may be taken one cycle later than after a
 loaded pattern. Software that wants exact cycles can write words 0 to 14
 of every unused pattern once after power-up, which leaves it unloaded.
 
+The fixed base (``ID`` 0x5044_0502) admits the next codeword's beats from the
+cycle after an error's check, as if the decoder were idle, whatever the
+pattern memory holds. After a descriptor error on a pattern that was never
+written, the next codeword's first beat is therefore taken in the same cycle
+as after an error on a loaded pattern, and the workaround above is not
+needed. Codewords without an error keep their cycles.
+
 With ``out_ready`` and ``sts_ready`` held at 1, the status word of a 512-LLR
 codeword is taken at most 2,600 ``core_clk`` cycles after its last LLR beat,
 also when codewords are offered back to back. Back-pressure on ``out`` or
@@ -166,7 +173,8 @@ address          name           type  contents
 
 Other addresses read 0 and ignore writes. ``ID`` reads 0x5044_0501 at
 ``LIST_SIZE`` = 5, the size the block is built at; the final revision reads
-0x5044_1501 (revision 1).
+0x5044_1501 (revision 1), and the fixed base, which differs from the base by a
+metal-only change of its admission after a descriptor error, reads 0x5044_0502.
 
 A pattern is 16 words. Bit j of word w is bit 32w + j of the pattern, which is
 1 when u[32w + j] carries information. A write to any word of pattern p
