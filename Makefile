@@ -12,11 +12,17 @@ THREADS    ?= 8
 # taken through the same flow in a build folder of its own
 VARIANT    ?= base
 # The 1.25 GHz grade (VARIANT=g1250) is the base at an 800 ps core_clk, from
-# the RTL with eco/g1250.patch applied and constraints of its own
+# the RTL with eco/g1250.patch applied and constraints of its own. The fixed
+# base (VARIANT=meco) is a metal-only change of the base's routed database
+# (eco/meco.mk).
 ifeq ($(VARIANT),dcrc)
 DESIGN_JSON ?= designs/$(DESIGN)_dcrc.json
 BUILD_DIR   ?= build/$(DESIGN)_dcrc
 CONFIG      ?= signoff/$(DESIGN)_dcrc.toml
+else ifeq ($(VARIANT),meco)
+DESIGN_JSON ?= designs/$(DESIGN)_meco.json
+BUILD_DIR   ?= build/$(DESIGN)_meco
+CONFIG      ?= signoff/$(DESIGN)_meco.toml
 else ifeq ($(VARIANT),g1250)
 DESIGN_JSON ?= designs/$(DESIGN)_g1250.json
 BUILD_DIR   ?= build/$(DESIGN)_g1250
@@ -57,7 +63,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(FLOW_HOOK_FILES)
 
 .DELETE_ON_ERROR:
 PHONY_TRIAL := trial-report
-.PHONY: $(PHONY_TRIAL) all synth floorplan pdn scan_swap place_global scan_stitch place place_detail \
+.PHONY: $(PHONY_TRIAL) all synth floorplan pdn scan_swap place_global spares scan_stitch place place_detail \
         cts route_global route route_detail eco finish gds image check check-test check-route check-route-test \
         early clean FORCE
 
@@ -89,8 +95,9 @@ STAGE_OUT_floorplan    := 2_1_floorplan.odb
 STAGE_OUT_pdn          := 2_2_pdn.odb
 STAGE_OUT_scan_swap    := 2_3_scan_swap.odb
 STAGE_OUT_place_global := 3_1_place_global.odb
-STAGE_OUT_scan_stitch  := 3_2_scan_stitch.odb
-STAGE_OUT_place_detail := 3_3_place_detail.odb
+STAGE_OUT_spares       := 3_2_spares.odb
+STAGE_OUT_scan_stitch  := 3_3_scan_stitch.odb
+STAGE_OUT_place_detail := 3_4_place_detail.odb
 STAGE_OUT_cts          := 4_cts.odb
 STAGE_OUT_route_global := 5_1_route_global.odb
 STAGE_OUT_route_detail := 5_2_route_detail.odb
@@ -105,17 +112,22 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha | $(RESULTS) $(REPORTS) $(LOGS)
 synth: $(RESULTS)/1_synth.v
 
 # Layout
+ifeq ($(VARIANT),meco)
+include eco/meco.mk
+else
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,2_1_floorplan.odb,synth))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,2_2_pdn.odb,floorplan))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,2_3_scan_swap.odb,pdn))
 $(eval $(call layout_stage,place_global,flow/place_global.tcl,3_1_place_global.odb,scan_swap))
-$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,3_2_scan_stitch.odb,place_global))
-$(eval $(call layout_stage,place_detail,flow/place_detail.tcl,3_3_place_detail.odb,scan_stitch))
+$(eval $(call layout_stage,spares,flow/spares.tcl,3_2_spares.odb,place_global))
+$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,3_3_scan_stitch.odb,spares))
+$(eval $(call layout_stage,place_detail,flow/place_detail.tcl,3_4_place_detail.odb,scan_stitch))
 $(eval $(call layout_stage,cts,flow/cts.tcl,4_cts.odb,place_detail))
 $(eval $(call layout_stage,route_global,flow/route_global.tcl,5_1_route_global.odb,cts))
 $(eval $(call layout_stage,route_detail,flow/route_detail.tcl,5_2_route_detail.odb,route_global))
 $(eval $(call layout_stage,eco,flow/eco.tcl,5_3_eco.odb,route_detail))
 $(eval $(call layout_stage,finish,flow/finish.tcl,6_final.odb,eco))
+endif
 
 place: place_detail
 route: route_detail
@@ -130,7 +142,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/merge_gds.py
 # under 300 kB by ImageMagick. The base's carry no prefix.
 IMAGE_PREFIX := $(if $(filter base,$(VARIANT)),,$(VARIANT)_)
 image: doc/images/$(IMAGE_PREFIX)placed.png doc/images/$(IMAGE_PREFIX)routed.png
-doc/images/$(IMAGE_PREFIX)placed.png: $(RESULTS)/3_3_place_detail.odb flow/image.tcl | doc/images
+doc/images/$(IMAGE_PREFIX)placed.png: $(RESULTS)/3_4_place_detail.odb flow/image.tcl | doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(RESULTS)/placed.def) IMAGE_NETS=false IMAGE=$(abspath $(REPORTS))/placed_full.png \
 	  openroad -no_init -exit flow/image.tcl > $(LOGS)/image_placed.log 2>&1 || (tail -20 $(LOGS)/image_placed.log; exit 1)
 	convert $(REPORTS)/placed_full.png -resize 50% -colors 16 $@
@@ -141,15 +153,15 @@ doc/images/$(IMAGE_PREFIX)routed.png: $(RESULTS)/6_final.odb flow/image.tcl | do
 	convert $(REPORTS)/routed_full.png -resize 50% -colors 16 $@
 
 # Floorplan and scan targets on the placed design
-check: $(RESULTS)/3_3_place_detail.odb
+check: $(RESULTS)/3_4_place_detail.odb
 	$(PYTHON) flow/check_floorplan.py $(RESULTS)/placed.def flow/settings.tcl
 
 # The same check on a copy of the DEF with one pin off its edge, which must fail
-check-test: $(RESULTS)/3_3_place_detail.odb
+check-test: $(RESULTS)/3_4_place_detail.odb
 	sh tests/cases/check_floorplan/run.sh $(RESULTS)/placed.def
 
 # Sign-off's early checks on the placed DEF
-early: $(RESULTS)/3_3_place_detail.odb
+early: $(RESULTS)/3_4_place_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/placed.def --out build/signoff_early_$(VARIANT) -j $(THREADS)
 
 # Checks of the routed database that CI fails on, and their negative test
@@ -162,8 +174,8 @@ check-route-test: $(RESULTS)/5_2_route_detail.odb
 	sh tests/cases/check_route/run.sh "$(PNR)"
 
 # Setup figures of a checkpoint for the speed-grade trials (TRIAL_CHECKPOINT
-# names it, 3_3_place_detail by default)
-TRIAL_CHECKPOINT ?= 3_3_place_detail
+# names it, 3_4_place_detail by default)
+TRIAL_CHECKPOINT ?= 3_4_place_detail
 trial-report: $(RESULTS)/$(TRIAL_CHECKPOINT).odb flow/trial_report.tcl
 	TRIAL_CHECKPOINT=$(TRIAL_CHECKPOINT) $(PNR) flow/trial_report.tcl > $(LOGS)/trial_report.log 2>&1 || (tail -20 $(LOGS)/trial_report.log; exit 1)
 	cat $(REPORTS)/trial_$(TRIAL_CHECKPOINT).rpt

@@ -75,8 +75,8 @@ g1250-bench: g1250-rtl
 	PYTHON=$(PYTHON) sh eco/g1250_bench.sh $(G1250_FILES) $(G1250_DIR)/bench
 
 # Worst setup slack of each leaf-loop stage and of every unit at a placed
-# checkpoint of the grade (STAGES_CHECKPOINT, 3_3_place_detail by default)
-STAGES_CHECKPOINT ?= 3_3_place_detail
+# checkpoint of the grade (STAGES_CHECKPOINT, 3_4_place_detail by default)
+STAGES_CHECKPOINT ?= 3_4_place_detail
 .PHONY: g1250-stages
 g1250-stages: $(RESULTS)/$(STAGES_CHECKPOINT).odb
 	STAGES_CHECKPOINT=$(STAGES_CHECKPOINT) STAGES_OUT=$(abspath $(REPORTS))/stages_$(STAGES_CHECKPOINT).txt \

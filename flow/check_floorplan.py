@@ -161,17 +161,19 @@ def main(argv):
     margin = float(settings["core_margin"])
     die_area, perimeter = polygon_area_perimeter(design["die"])
     core_area = die_area / dbu**2 - perimeter / dbu * margin + 4 * margin**2
+    spare_prefix = settings["spare_prefix"]
+    spares = {n: c for n, c in comps.items() if n.startswith(spare_prefix)}
     used = 0.0
     for name, comp in comps.items():
         w, h = masters[comp["master"]]["size"]
-        if masters[comp["master"]]["class"] in ("CORE", "BLOCK"):
+        if masters[comp["master"]]["class"] in ("CORE", "BLOCK") and name not in spares:
             used += w * h
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     utilization = used / core_area
     check.result("utilization", len(design["die"]) == 6 and abs(utilization - target) <= tolerance,
                  f"{100 * utilization:.2f}% of the L-core ({core_area:.1f} um2, {len(design['die'])} die vertices), "
-                 f"target {100 * target:.0f}% +- {100 * tolerance:.0f}")
+                 f"target {100 * target:.0f}% +- {100 * tolerance:.0f}, spares aside")
 
     # Frozen outline: die width and height, then the notch corner
     xs = sorted({x for x, _ in design["die"]})
@@ -345,6 +347,66 @@ def main(argv):
                  f"{len(core)} on core_clk ({min(core, default=0)} to {max(core, default=0)} flops), "
                  f"{len(ring)} on ring_clk ({ring}), unstitched scan flops {len(loose)}, "
                  f"problems: {problems[:5] or 'none'}")
+
+    # Spare clusters: complete, tied, open and within reach of every register
+    clusters = collections.defaultdict(list)
+    for name in spares:
+        clusters[name[len(spare_prefix):].split("_")[0]].append(name)
+    flavour = settings["spare_flavour"]
+    wanted = sorted([f"{g}_ASAP7_75t_{flavour}" for g in tcl_list(settings, "spare_gates")]
+                    + [f"TIEHIx1_ASAP7_75t_{flavour}", f"TIELOx1_ASAP7_75t_{flavour}", "flop"])
+    faults = []
+    centres = []
+    for cluster, names in sorted(clusters.items()):
+        xs_cluster = [comps[n]["placed"][0] for n in names if comps[n]["placed"]]
+        ys_cluster = [comps[n]["placed"][1] for n in names if comps[n]["placed"]]
+        if xs_cluster:
+            centres.append((sum(xs_cluster) / len(xs_cluster), sum(ys_cluster) / len(ys_cluster)))
+        # The flop is free for the tree builder and repair, which may size it
+        found = sorted("flop" if comps[n]["master"].startswith(settings["spare_flop"][:4]) else comps[n]["master"]
+                       for n in names)
+        if found != wanted:
+            faults.append(f"cluster {cluster} holds {len(names)} cells, not the set")
+            continue
+        ties = {}
+        for name in names:
+            master = comps[name]["master"]
+            if master.startswith("TIE"):
+                out = "H" if master.startswith("TIEHI") else "L"
+                ties[out] = net_of.get((name, out))
+        for name in names:
+            master = comps[name]["master"]
+            pins = masters[master]["pins"]
+            for pin, direction in pins.items():
+                net = net_of.get((name, pin))
+                if master.startswith("SDF"):
+                    continue
+                if direction == "INPUT" and net not in (ties.get("H"), ties.get("L")):
+                    faults.append(f"{name}/{pin} not tied")
+                if direction == "OUTPUT" and not master.startswith("TIE") and net is not None \
+                        and len(design["nets"][net]) > 1:
+                    faults.append(f"{name}/{pin} not open")
+            if master.startswith("SDF"):
+                if net_of.get((name, "D")) != ties.get("L"):
+                    faults.append(f"{name}/D not tied low")
+                if clock_of(name) != "core_clk":
+                    faults.append(f"{name} clocked from {clock_of(name)}")
+    reach = float(settings["spare_reach"]) * dbu
+    farthest = 0.0
+    far_register = None
+    for name, comp in comps.items():
+        if name in spares or comp["placed"] is None or not re.match(r"(SDF|DFF)", comp["master"]):
+            continue
+        x, y = comp["placed"]
+        distance = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres), default=float("inf"))
+        if distance > farthest:
+            farthest, far_register = distance, name
+    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in spares.values())
+    low, high = (int(v) for v in tcl_list(settings, "spare_count_range"))
+    check.result("spares", low <= len(spares) <= high and not faults and farthest <= reach,
+                 f"{len(spares)} cells in {len(clusters)} clusters ({area:.1f} um2, {100 * area / core_area:.2f}% "
+                 f"of the L-core), wanted {low} to {high}; farthest register {farthest / dbu:.1f} um "
+                 f"({far_register}), reach {reach / dbu:.0f} um; faults: {faults[:5] or 'none'}")
 
     print(f"{check.passed} passed, {check.failed} failed")
     return 0 if check.failed == 0 else 1

@@ -1,6 +1,6 @@
 # polar_dec clock trees
 source $::env(FLOW_DIR)/common.tcl
-open_checkpoint 3_3_place_detail 0 1
+open_checkpoint 3_4_place_detail 0 1
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,9 +1,21 @@
 # polar_dec placement repair and legalization
 source $::env(FLOW_DIR)/common.tcl
-open_checkpoint 3_2_scan_stitch
+open_checkpoint 3_3_scan_stitch
 
-# The stitched SI nets pull flops a little
+# The stitched SI nets pull flops a little. The spares hold their spots
+# through it, so that the cells around them make room, and are legalized
+# with the rest.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spares $inst
+    $inst setPlacementStatus FIRM
+  }
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -37,6 +49,8 @@ set cells 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -44,6 +58,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getName] eq $tap_cell} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -105,12 +122,12 @@ set die_area [expr {abs($die_area) / $dbu / $dbu}]
 set perimeter [expr {$perimeter / $dbu}]
 set core_area [expr {$die_area - $perimeter * $core_margin + 4 * $core_margin * $core_margin}]
 set file [open $reports_dir/place_detail_figures.rpt w]
-puts $file [format "placed cells %d (macros and taps aside)" $cells]
+puts $file [format "placed cells %d (macros, taps and spares aside), spares %d (%.1f um2)" $cells $spare_cells $spare_area]
 puts $file [format "cell area %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_area $macro_area]
 puts $file [format "L-core %.1f um2, utilization %.2f%%" $core_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $file [format "cell density: lower arm %.1f%%, upper arm %.1f%%, reserve zone %s" $lower_density $upper_density $reserve_figure]
 puts $file [format "setup WNS %.1f ps, TNS %.1f ps (func, SS)" [worst_slack -max] [total_negative_slack -max]]
 close $file
 
-save_checkpoint 3_3_place_detail
+save_checkpoint 3_4_place_detail
 write_def $results_dir/placed.def

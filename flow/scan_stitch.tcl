@@ -1,6 +1,6 @@
 # polar_dec scan stitching
 source $::env(FLOW_DIR)/common.tcl
-open_checkpoint 3_1_place_global
+open_checkpoint 3_2_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -189,4 +189,4 @@ foreach chain $chains {
 close $file
 puts "scan_stitch: [llength $chains] chains over $flops scan flops"
 
-save_checkpoint 3_2_scan_stitch
+save_checkpoint 3_3_scan_stitch

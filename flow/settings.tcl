@@ -120,6 +120,19 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
   set m8_spacing 1.0
 }
 
+# Spare cells for metal-only changes, placed after global placement in
+# clusters on a grid over the standard-cell area, so that every register has
+# a cluster within spare_reach. Each cluster has one scan flop on core_clk,
+# stitched and balanced like the rest, and a tie-low and a tie-high cell.
+set spare_prefix spare_
+set spare_pitch 20
+set spare_reach 15
+set spare_gates {INVx1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 BUFx2}
+set spare_flop SDFHx1
+set spare_flavour L
+set spare_search 1
+set spare_count_range {600 900}
+
 # Clock tree. The register skew target is clock_max_skew at both corners
 # on the extracted layout. The tree builder gets a tighter bound, because it
 # spends its bound on skew that helps timing, and routing adds about 20 ps.
