@@ -9,7 +9,7 @@ EQ_CLOCKS  ?= core_clk ring_clk
 EQ_LIBS     = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
 EQ_STAGES  := $(RESULTS)/stages
 EQ_REF     := $(EQ_DIR)/reference/reference.v
-EQ_PLACED  := $(EQ_DIR)/netlists/3_3_place_detail.v
+EQ_PLACED  := $(EQ_DIR)/netlists/3_4_place_detail.v
 
 EQ_RUN = EQ_TOP=$(DESIGN) EQ_LIBS="$(EQ_LIBS)" EQ_CLOCKS="$(EQ_CLOCKS)" EQ_THREADS=$(EQ_THREADS) \
   EQ_WALL=$(EQ_WALL) PYTHON=$(PYTHON) $(TOOLS_DIR)/eqcheck_run.sh
@@ -42,6 +42,11 @@ equivalence-test: $(EQ_REF)
 # Placed netlist, with the scan chains stitched, written from the checkpoint
 equivalence-place: $(EQ_REF)
 	mkdir -p $(dir $(EQ_PLACED))
-	EQ_ODB=$(abspath $(RESULTS))/3_3_place_detail.odb EQ_OUT=$(EQ_PLACED) \
+	EQ_ODB=$(abspath $(RESULTS))/3_4_place_detail.odb EQ_OUT=$(EQ_PLACED) \
 	  $(PNR) $(TOOLS_DIR)/eqcheck_write_netlist.tcl > $(EQ_DIR)/netlists/place.log 2>&1 || (tail -20 $(EQ_DIR)/netlists/place.log; exit 1)
 	@$(EQ_RUN) --scan-off $(EQ_DIR)/place $(EQ_REF) $(EQ_PLACED) $(EQ_STAGES)
+
+# Registers whose next state differs between two netlists with equal names
+EQ_CHANGED_FILES := $(TOOLS_DIR)/eqcheck_changed.sh $(TOOLS_DIR)/eqcheck_points.py
+EQ_CHANGED = EQ_TOP=$(DESIGN) EQ_LIBS="$(EQ_LIBS)" EQ_CLOCKS="$(EQ_CLOCKS)" EQ_THREADS=$(EQ_THREADS) \
+  EQ_WALL=$(EQ_WALL) PYTHON=$(PYTHON) $(TOOLS_DIR)/eqcheck_changed.sh
