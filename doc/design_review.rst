@@ -7,7 +7,9 @@ show. A second reading of the plan against the requirements added cases D1 to
 D5. The change to any list size from 4 to 8 and the absorption of the final
 revision were reviewed in the same way against the design as built at list
 size 4, which added C1 to C4. The 1.25 GHz speed grade was reviewed against
-the released base's sign-off timing, which added S1 to S3. The table keeps
+the released base's sign-off timing, which added S1 to S3. The spare cells
+and the metal-only change of the base were reviewed against release 1.2,
+which added M1 to M4. The table keeps
 each finding, the fix taken into the plan and the specification, and the
 test or run that covers it. A row whose test is not yet written says so.
 
@@ -249,3 +251,52 @@ Findings
        its lead stays in its windows at SS and FF.
      - the clock-tree targets on the grade's extracted layout
        (``make VARIANT=g1250 clock-tree``, ``r28-g1250-closure``)
+   * - M1
+     - The spares push the 1.25 GHz grade past the floorplan check. The
+       grade's placed layout is at 55.90% of the 27,722 um2 L-core against
+       53% +- 3 points, so about 60 clusters of ten x1 cells (60 to 70 um2)
+       would take it to about 56.1%, and thinning them would break the 15 um
+       reach.
+     - serious
+     - The floorplan check holds the design's own cells, taps and macros to
+       53% +- 3 as before and gives the spares' count and area beside it;
+       the size figures count cells without spares and give the spares
+       beside them.
+     - the floorplan check on all three layouts with spares and its negative
+       cases, among them an untied spare (``make check check-test``,
+       ``r30-spares``)
+   * - M2
+     - A spare flop with its clock tied low is an unclocked register: timing
+       lists it in both modes, our clock-tree check fails on it, and the
+       stitcher stops on a scan flop without a clock or leaves it unstitched.
+     - serious
+     - Each cluster's flop is a scan flop on ``core_clk`` with its data
+       input tied, put in before stitching, balanced by the tree builder and
+       stitched like any other flop, and not dont_touch. No flop has a tied
+       clock.
+     - sign-off timing, the clock-tree targets and the scan shift test on the
+       layouts with spares (``r30-spares``)
+   * - M3
+     - Taking the new admission term from the error flag routes a long net
+       again: the flag's only load lies beside the traceback memories, about
+       200 um from the admission register, and a net that gains a pin is
+       routed again in whole. A term of the flag in the RTL against one of
+       the state in metal could also leave equivalence undecided.
+     - minor
+     - The DONE state counts as idle in the admission register's next state
+       (one OR), written in the RTL patch as exactly that term.
+     - equivalence of the ECO's netlist with the patched RTL and with the
+       patched copy synthesized, and the whole bench's cycle counts on the
+       patched RTL (``r31-meco``)
+   * - M4
+     - The planned bench case passes on the unfixed base. At N = 256 and 512
+       the schedule is 455 and 967 cycles, over the 400-cycle window whatever
+       the pattern words hold, and random words give about 30 of 32
+       information leaves at N = 128, so random states agree with each other
+       on the base too.
+     - minor
+     - Error codewords at N = 128 and length code 3, compared with an error
+       on a loaded N = 128 pattern with K = 36; the case also runs on the
+       unpatched base, where it must fail.
+     - the patched bench's admission case and its negative run on the base
+       RTL (``make meco-bench``, ``r31-meco``)

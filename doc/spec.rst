@@ -536,6 +536,53 @@ pins                                        edge
 ``scan_*``                                  west
 ==========================================  ===========================
 
+Spare cells
+~~~~~~~~~~~
+
+Every layout carries spare cells, so that a late functional fix can be made
+in metal only once the base layers are on mask. They serve that function
+alone and are no part of the design's size: the floorplan check and the size
+figures count the design's own cells, taps and macros, and give the spares
+beside them.
+
+The spares stand in clusters on a grid over the standard-cell area of the L.
+The grid divides the core's bounding box into steps of at most 20 um either
+way (12 by 8 steps of 18.95 x 18.77 um), and a cluster takes the least-used
+free footprint of two rows by 3.24 um found within 1 um of its grid point
+after global placement. Beside a macro or the notch the search widens up to
+half a step, and a grid point with no free footprint in that reach gets no
+cluster. Macro halos and the notch hold none.
+With the grid's half diagonal at 13.3 um, every register then has a cluster
+within 15 um.
+
+==================  =====  =====================================================
+cell                count  connection
+==================  =====  =====================================================
+INVx1               1      input tied low
+NAND2x1             1      inputs tied high
+NOR2x1              2      inputs tied low
+AOI22x1             1      inputs tied low
+OAI22x1             1      inputs tied high
+BUFx2               1      input tied low
+SDFHx1              1      D tied low, CLK on ``core_clk``, stitched into a chain
+TIELOx1, TIEHIx1    1, 1   the cluster's ties
+==================  =====  =====================================================
+
+The gates and ties are LVT and dont_touch, and every gate output is open. The
+kit has no MUX2, so a select is built from AOI22 or OAI22. NAND-type inputs go
+to the tie-high cell and the rest to the tie-low cell, so that both ties have
+loads and no spare output can switch. The flop is not dont_touch, because the
+clock tree builder stops on such a flop. It goes in before scan stitching with
+its clock on the core clock net, so the tree builder balances it and the
+chains take it like any other flop. A flop with a tied clock would be an
+unclocked register in timing and in our clock-tree check.
+
+The count is set by the grid: 79 clusters of 10 cells in the base, 790 cells
+and 88.7 um2 (0.74% of the design's cell area and 0.32% of the L-core). The
+floorplan check holds between 600 and 900 spare cells, every cluster
+complete, every gate input on its cluster's tie and every output open, and a
+cluster centre within 15 um of every register.
+
 Power grid
 ----------
 
