@@ -47,12 +47,14 @@ scan-test-negative: $(SCAN_DIR)/chains.txt
 	$(call sim_gates,$(SCAN_DIR)/broken.f,scan_tb,$(SCAN_ARGS)) > $(SCAN_DIR)/broken.log 2>&1; echo $$? > $(SCAN_DIR)/broken.status
 	$(PYTHON) tests/scan/chains.py judge $(SCAN_DIR) broken
 
-# Four-state reset of the RTL and of the synthesized netlist
+# Four-state reset of the RTL and of a gate netlist: the synthesized one,
+# or the layout's for a metal-only change, which synthesis never saw
 RESET_DIR := $(TARGETS_DIR)/reset
+RESET_NETLIST := $(RESULTS)/$(if $(filter meco,$(VARIANT)),6_final,1_synth).v
 
 $(RESET_DIR)/rtl.f: FORCE
-	@test -f $(RESULTS)/1_synth.v || { echo "missing $(RESULTS)/1_synth.v"; exit 1; }
-	$(PYTHON) tests/reset/reset.py prepare $(DESIGN_JSON) $(RESULTS)/1_synth.v flow/settings.tcl $(RESET_DIR)
+	@test -f $(RESET_NETLIST) || { echo "missing $(RESET_NETLIST)"; exit 1; }
+	$(PYTHON) tests/reset/reset.py prepare $(DESIGN_JSON) $(RESET_NETLIST) flow/settings.tcl $(RESET_DIR)
 
 $(RESET_DIR)/rtl.log: $(RESET_DIR)/rtl.f
 	$(call sim_rtl,$(RESET_DIR)/rtl.f,reset_tb) > $@ 2>&1; echo $$? > $(RESET_DIR)/rtl.status

@@ -68,7 +68,7 @@ def prepare(design_path, synth_path, settings_path, out_dir):
     models = reader.cell_models(settings, reader.flavours(netlist), out_dir)
     write_list(os.path.join(out_dir, "netlist.f"), models + macros + [os.path.abspath(synth_path), BENCH])
     print(f"reset runs: RTL ({len(rtl)} files), RTL with the reset of {MUTATED_OUTPUT} dropped from "
-          f"{MUTATED_FILE}, synthesized netlist ({len(netlist.instances)} cells)")
+          f"{MUTATED_FILE}, netlist {os.path.basename(synth_path)} ({len(netlist.instances)} cells)")
 
 
 def read_run(out_dir, name):
@@ -103,7 +103,7 @@ def judge(out_dir, run):
     failed = 0
     good = read_run(out_dir, "rtl")
     if run == "good":
-        for name, title in (("rtl", "RTL"), ("netlist", "synthesized netlist")):
+        for name, title in (("rtl", "RTL"), ("netlist", "gate netlist")):
             status, verdict, counts, shown, notes = good if name == "rtl" else read_run(out_dir, name)
             ok = status == 0 and verdict == "PASS" and not counts
             failed += not ok

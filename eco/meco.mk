@@ -1,0 +1,45 @@
+# Fixed base (VARIANT=meco): the changed cones of eco/meco.patch built from
+# spare cells on the base's routed database, and only their nets routed
+
+BASE_RESULTS := build/$(DESIGN)/results
+BASE_REPORTS := build/$(DESIGN)/reports
+MECO_ENV = BASE_RESULTS_DIR=$(abspath $(BASE_RESULTS)) MECO_EDITS=$(abspath eco/meco_edits.tcl) \
+  CHANGED_REGISTERS=$(abspath $(RESULTS)/changed_registers.txt)
+
+.PHONY: meco-changed meco-edit meco-route finish
+
+# Registers whose next state differs between the base's and the patched
+# copy's synthesized netlists
+$(eval $(call stamp,meco_changed,$(BASE_RESULTS)/1_synth.v $(RESULTS)/1_synth.v $(EQ_CHANGED_FILES),$(STAMPS)/synth.sha))
+$(RESULTS)/changed_registers.txt: $(STAMPS)/meco_changed.sha | $(RESULTS)/1_synth.v
+	$(EQ_CHANGED) $(EQ_DIR)/changed $(BASE_RESULTS)/1_synth.v $(RESULTS)/1_synth.v $@
+	cat $@
+meco-changed: $(RESULTS)/changed_registers.txt
+
+# Cones from spares on a copy of the base's final database
+$(eval $(call stamp,meco_edit,flow/meco_edit.tcl eco/meco_edits.tcl flow/settings.tcl $(BASE_RESULTS)/6_final.odb,$(STAMPS)/meco_changed.sha))
+$(RESULTS)/meco_edited.def: $(STAMPS)/meco_edit.sha | $(RESULTS)/changed_registers.txt
+	$(MECO_ENV) $(PNR) flow/meco_edit.tcl > $(LOGS)/meco_edit.log 2>&1 || (tail -20 $(LOGS)/meco_edit.log; exit 1)
+	cat $(REPORTS)/meco_changes.rpt
+meco-edit: $(RESULTS)/meco_edited.def
+
+# The changed nets alone, with every other net held
+$(eval $(call stamp,meco_route,flow/eco_route.tcl flow/eco_splice.py flow/settings.tcl,$(STAMPS)/meco_edit.sha))
+$(RESULTS)/6_final.def: $(STAMPS)/meco_route.sha | $(RESULTS)/meco_edited.def
+	ECO_DEF_IN=$(abspath $(RESULTS))/meco_edited.def ECO_NETS=$(abspath $(RESULTS))/meco_nets.txt \
+	  ECO_DEF_OUT=$(abspath $(RESULTS))/meco_routed_nets.def ECO_REPORT=$(abspath $(REPORTS))/meco_route.rpt \
+	  $(PNR) flow/eco_route.tcl > $(LOGS)/meco_route.log 2>&1 || (tail -20 $(LOGS)/meco_route.log; exit 1)
+	$(PYTHON) flow/eco_splice.py $(RESULTS)/meco_edited.def $(RESULTS)/meco_routed_nets.def $(RESULTS)/meco_nets.txt $@
+meco-route: $(RESULTS)/6_final.def
+
+# Database and netlist of the final layout, and the masks that changed
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v &: $(RESULTS)/6_final.def flow/meco_finish.tcl
+	$(PNR) flow/meco_finish.tcl > $(LOGS)/meco_finish.log 2>&1 || (tail -20 $(LOGS)/meco_finish.log; exit 1)
+	$(PYTHON) flow/eco_layers.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def > $(REPORTS)/meco_layers.rpt \
+	  || { cat $(REPORTS)/meco_layers.rpt; exit 1; }
+	cat $(REPORTS)/meco_layers.rpt
+finish: $(RESULTS)/6_final.odb
+
+# The scan chains are the base's
+$(REPORTS)/scan_chains.rpt: $(BASE_REPORTS)/scan_chains.rpt | $(REPORTS)
+	cp $< $@
