@@ -105,3 +105,26 @@ meco-rtl:
 	  || { echo "eco/meco.patch does not apply to rtl/ and tb/"; exit 1; }
 	@if find $(MECO_DIR)/rtl $(MECO_DIR)/tb -name '*.rej' | grep -q .; then echo "rejected hunks in $(MECO_DIR)"; exit 1; fi
 	@for file in $$(cat $(MECO_FILES)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+# The fixed base's bench: negative tests of its new checks on the base RTL
+# and the fixed base, the base RTL's runs with the patched bench, then every
+# entry of designs/polar_dec_meco.json on the fixed base
+.PHONY: meco-bench
+meco-bench: meco-rtl
+	PYTHON=$(PYTHON) sh eco/meco_bench.sh $(MECO_FILES) $(MECO_DIR)/bench
+
+# eco/meco.patch written again from the copies in build/meco/rtl and
+# build/meco/tb, after editing them there: a diff against clean copies of rtl/
+# and tb/, with a/ and b/ paths and no timestamps, which meco-rtl then applies
+.PHONY: meco-patch
+meco-patch:
+	@test -d $(MECO_DIR)/rtl && test -d $(MECO_DIR)/tb || { echo "no $(MECO_DIR)/rtl and tb: make meco-rtl, then edit them"; exit 1; }
+	rm -rf $(MECO_DIR)/patch
+	mkdir -p $(MECO_DIR)/patch/a $(MECO_DIR)/patch/b
+	cp -r rtl tb $(MECO_DIR)/patch/a/
+	cp -r $(MECO_DIR)/rtl $(MECO_DIR)/tb $(MECO_DIR)/patch/b/
+	find $(MECO_DIR)/patch/b \( -name '*.orig' -o -name '*.rej' -o -name '*~' \) -delete
+	cd $(MECO_DIR)/patch && { diff -ruN a b > raw.patch; test $$? -eq 1; } \
+	  || { echo "no difference, or diff failed"; exit 1; }
+	sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' $(MECO_DIR)/patch/raw.patch | grep -v '^diff ' > eco/meco.patch
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) meco-rtl
