@@ -666,6 +666,122 @@ verified on its own, although the grade did not take it:
 * ``make g1250-units`` runs the unit tests on the patched RTL at every list
   size, and ``make g1250-lint`` lints it at 4, 5 and 8.
 
+Fixed base
+----------
+
+The fixed base is the base with ``eco/meco.patch`` applied (``make
+meco-rtl`` writes ``build/meco/rtl`` and ``build/meco/tb``): its admission
+counts the decoder's DONE state as idle, and ``ID`` reads 0x5044_0502. The
+patch also carries the bench's changes, so ``rtl/`` and ``tb/`` stay as they
+are. ``designs/polar_dec_meco.json`` runs the base's twelve entries with
+``+fixed_base +compare_cycles``, and the ``errors`` entry then runs the
+admission test (``+extra=admission``, in the base's mode, since the tool
+takes twelve runs at most).
+
+========================  ==================================================================
+plusarg                   effect
+========================  ==================================================================
+``+fixed_base``           every ``ID`` read must give 0x02 in bits 7:0; and in the cycle
+                          comparison a codeword may be earlier than the base's by at most
+                          one cycle for each error codeword before it in the pass, never
+                          later, while a codeword with no error before it must match exactly
+``+test=admission``       the admission test below
+``+backdoor``             the admission test's states written straight into the pattern
+                          SRAM's model by ``eco/meco_backdoor.sv``, which only
+                          ``eco/meco_bench.sh`` binds in
+========================  ==================================================================
+
+The admission test plays the ``errors`` set. The codeword after each error
+is codeword 0 of the set (N = 128, A = 12), whose loaded pattern 0 has K = 36
+in 14 information leaves, a schedule of 333 cycles by the count in the
+specification (Tree traversal). Each pair starts from idle, and the measure
+is the number of cycles from the error's last beat to the next codeword's
+first beat. The reference is a count error (A = 13) on pattern 0 at N = 128,
+and length code 3 on it must give the same. Then six random states, drawn
+at the start of the test, go into the unloaded patterns 8 to 13, and each
+state takes an N = 128 error (pattern not loaded) and a length code 3 error.
+In the sign-off tool's runs the states are written through the ring as words
+0 to 14, which leaves the pattern unloaded (``PAT_VALID`` is checked), and
+the decoder's copy reads them as it would read power-up contents; the
+bench may not reach into the design there. ``+backdoor`` writes all 16
+words into the SRAM model instead, without a ring write. Every pair must
+give the reference's count, the next codeword's beats must have been held
+(a count over 1), and one state at least must give a schedule over 400
+cycles, or the states could not tell the base from the fixed base.
+
+``make meco-bench`` (``eco/meco_bench.sh``) builds the patched bench, with
+the ``ingest`` guard and the backdoor bound in, on the fixed base and on the
+unpatched base RTL, and first shows that these checks fail where they must.
+Each negative run must end in ``BENCH FAIL`` with its message and no error
+of another kind:
+
+======================  ======  ================================================================
+negative test           RTL     run and failure
+======================  ======  ================================================================
+admission               base    ``+test=admission``: all 12 pairs on unloaded patterns fail,
+                                the first with ``admission: after an error on unloaded pattern
+                                8 with random words (state 0, length code 0, ..., a schedule of
+                                418 cycles by them) the next codeword's first beat came 27
+                                cycles after the error's last beat, 26 after an error on loaded
+                                N = 128 pattern 0 with K = 36``
+admission, backdoor     base    the same with ``+backdoor``: the same 12 pairs and states
+ID                      fixed   ``+test=admission`` without ``+fixed_base``: ``ID reads
+                                50440502, expected 50440501``
+cycles, strict          fixed   ``errors`` with the base's status cycle of codeword 1 moved 10
+                                later: ``cycles of codeword id 1 ...``, since no error comes
+                                before it
+cycles, later           fixed   ``errors`` with the base's status cycle of codeword 8 made 3
+                                earlier, so that the fixed base's is one cycle later:
+                                ``cycles of codeword id 8 ...``
+======================  ======  ================================================================
+
+The negative admission runs leave out ``+fixed_base``, so that the base's
+``ID`` passes and only the admission can fail. The base RTL then passes all
+twelve entries with the patched bench and the base's expectations, every
+codeword's cycles equal to ``tests/cases/dcrc_cycles`` (the base's files,
+which the first passes of the final revision's entries also read), so the
+bench's changes leave the base's runs as they were. Last come the twelve
+entries on the fixed base and the admission test with the backdoor. All
+pass, with the base's figures: latency 1949 and interval 1451 in
+``workload``, 1598 in ``errors``, 1879 in ``noise``, 1831 in
+``core_reset``; ``admission_gap_cycles`` 26. The state schedules were 448
+to 484 cycles in the ``errors`` entry and 418 to 476 in the standalone runs,
+against 333 for pattern 0. The sign-off tool's lock, design and bench
+checks passed the twelve entries on a configuration that points at
+``designs/polar_dec_meco.json`` (7.1 s of simulation in all).
+
+Only the ``errors`` entry moves any cycle: codewords 5 to 17 of its 18 come
+0 to 3 cycles earlier, and codewords 0 to 4 match. A probe bound into
+``tree_ctrl`` for this count (not part of the bench) showed why: in the
+base, after a descriptor error whose schedule is over 400 cycles the
+admission opens 3 cycles after the check, from the idle state, and in the
+fixed base 2 cycles after it, from DONE. Five errors of the set are such: codeword 4 (N = 512,
+A = 141), 6 (N = 256, pattern 14 unloaded), 7 (N = 256, count), 12 (N = 512,
+A = 255) and 16 (N = 512, count). The other six, at N = 128 and length code
+3, have schedules of 221 to 342 cycles from known words and admit in the
+same cycle in both. The codeword behind each of the five has its beats
+waiting, so its first beat comes one cycle earlier, and every codeword
+after it in the set waits for the one before, so the shift runs on to the
+end of the set and grows by one at the next such error (last beats of
+codewords 13 and 17 at -3). A decode start that waits for the traceback
+store follows the output of the codewords before, which gives part of it
+back, so the status words stay 1 or 2 cycles early. Good codewords move as
+well as errors (5, 8, 11, 15 and 17 are good), which is why the comparison
+bounds the shift by the errors before a codeword rather than allowing it
+only right after one. The descriptor errors of ``ring`` (one), ``core_reset``
+(two) and ``ring_reset`` (one) have no codeword waiting behind them, and no
+cycle moves there.
+
+What was not run on the fixed base:
+
+* The cycle comparison bounds the shift behind errors; it does not hold the
+  exact cycles of codewords 5 to 17 of ``errors``, which are only recorded
+  here and in the NOTE line of the run.
+* The states of one run come from its seed, so every run plays the same six.
+  Power-up from random SRAM contents (the gate-level runs' starts) was not
+  run on the fixed base.
+* Coverage, mutants and gate-level runs of the fixed base were not run.
+
 What is not checked
 -------------------
 
