@@ -73,18 +73,18 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=errors",
-      "+test=noise",
-      "+test=ties",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets +seed=3",
-      "+test=sweep"
+      "+test=workload +fixed_base +compare_cycles",
+      "+test=stalls +seed=1 +fixed_base +compare_cycles",
+      "+test=stalls +seed=2 +fixed_base +compare_cycles",
+      "+test=backpressure +fixed_base +compare_cycles",
+      "+test=ring +fixed_base +compare_cycles",
+      "+test=errors +fixed_base +compare_cycles +extra=admission",
+      "+test=noise +fixed_base +compare_cycles",
+      "+test=ties +fixed_base +compare_cycles",
+      "+test=core_reset +fixed_base +compare_cycles",
+      "+test=ring_reset +fixed_base +compare_cycles",
+      "+test=resets +seed=3 +fixed_base +compare_cycles",
+      "+test=sweep +fixed_base +compare_cycles"
     ]
   },
   "spec": "doc/spec.rst",
