@@ -120,7 +120,11 @@ cycle after an error's check, as if the decoder were idle, whatever the
 pattern memory holds. After a descriptor error on a pattern that was never
 written, the next codeword's first beat is therefore taken in the same cycle
 as after an error on a loaded pattern, and the workaround above is not
-needed. Codewords without an error keep their cycles.
+needed. Where the base waits for the idle state after an error (at N = 256
+and 512, and wherever the copied words give a schedule over 400 cycles), the
+fixed base takes the next beats one cycle earlier, and the codewords queued
+behind them can move up with them. A stream without descriptor errors keeps
+its cycles.
 
 With ``out_ready`` and ``sts_ready`` held at 1, the status word of a 512-LLR
 codeword is taken at most 2,600 ``core_clk`` cycles after its last LLR beat,
