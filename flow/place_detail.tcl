@@ -23,7 +23,7 @@ buffer_ports -inputs -outputs
 # such as the path memories' write controls (512 pins) on one strong buffer
 set_max_fanout $repair_max_fanout [current_design]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $place_setup_margin
 
 # The reserve zone has served global placement. check_placement counts the
 # taps under it as misplaced, so it goes before legalization.

@@ -80,6 +80,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set reserve_density 0.50
 set repair_max_fanout 24
+set place_setup_margin 10
 
 # The final revision starts from the same floorplan and grid with about 8%
 # more cells, so it gets a density of its own and no reserve zone
@@ -89,7 +90,9 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "dcrc"} {
   set target_utilization 0.57
 }
 
-# The 1.25 GHz grade maps to LVT alone. RVT stays loaded for the port
+# The 1.25 GHz grade maps to LVT alone. At 800 ps a 10 ps setup margin at
+# placement upsized 16,000 cells for slack that routing did not keep, and
+# took the grade's own cells past 56% of the L-core, so it repairs to 5 ps. RVT stays loaded for the port
 # drivers that the constraints name. SLVT is loaded but barred, and only the
 # clock trunk takes it (see cts.tcl). Its drop peaked at 2.98% on the
 # SRAMs' supply pins with the base's grid, where the M7 to M8 vias over the
@@ -115,6 +118,7 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds
   set slvt_flavour 1
   set clock_balance_check 1
+  set place_setup_margin 5
   set m8_width 1.43
   set m8_pitch 4.86
   set m8_spacing 1.0
