@@ -189,7 +189,7 @@ include eco/eco.mk
 MODEL_PYTHON ?= build/venv/bin/python
 CI_CHECKS    ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc signoff-g1250 release handoff handoff-views
+.PHONY: ci ci-model ci-units ci-signoff ci-layout signoff signoff-base signoff-dcrc signoff-g1250 signoff-meco release handoff handoff-views
 ci: ci-model ci-units ci-signoff ci-layout
 
 ci-model:
@@ -198,26 +198,29 @@ ci-model:
 ci-units:
 	$(MAKE) -C tests/unit test
 
-ci-signoff: dcrc-rtl
+ci-signoff: dcrc-rtl meco-rtl
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/ci_signoff -j $(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN)_dcrc.toml --only lock,design,bench --out build/ci_signoff_dcrc -j $(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN)_g1250.toml --only lock,design,bench --out build/ci_signoff_g1250 -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN)_meco.toml --only lock,design,bench --out build/ci_signoff_meco -j $(THREADS)
 
 ci-layout: finish
 	$(MAKE) check-route check-route-test early check check-test equivalence equivalence-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack --out build/ci_slack -j $(THREADS)
 
-# Hand-off views of both revisions and of the 1.25 GHz grade: GDS, LEF,
-# Liberty at each corner, netlist, SPEF, SDC and scan DEF, in
-# build/handoff/base, build/handoff/dcrc and build/handoff/g1250. Each
+# Hand-off views of both revisions, the 1.25 GHz grade and the fixed base:
+# GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and scan DEF, in
+# build/handoff/base, dcrc, g1250 and meco, with the fixed base's change
+# list beside its views. Each
 # corner's Liberty is written in a session of its own, so that no other
 # corner's delays leak into it, and the LEF's obstructions leave the notch
 # free.
 HANDOFF := build/handoff/$(VARIANT)
-handoff: dcrc-rtl
+handoff: dcrc-rtl meco-rtl
 	$(MAKE) VARIANT=base handoff-views
 	$(MAKE) VARIANT=dcrc handoff-views
 	$(MAKE) VARIANT=g1250 handoff-views
+	$(MAKE) VARIANT=meco handoff-views handoff-changes
 	sh tests/cases/lef_notch/run.sh build/handoff/base/polar_dec.lef
 	$(MAKE) VARIANT=base scandef-test
 
@@ -237,11 +240,11 @@ handoff-views: $(RESULTS)/6_final.gds flow/views.tcl
 signoff/$(DESIGN).sources.toml: $(RESULTS)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(RESULTS)/6_final.def $@
 
-# The whole sign-off of both revisions and of the 1.25 GHz grade from a
-# clean build, the base first, each with our own layout checks. A release is
-# the same with the sign-off command's release bars.
+# The whole sign-off of both revisions, the 1.25 GHz grade and the fixed
+# base from a clean build, the base first, each with our own layout checks.
+# A release is the same with the sign-off command's release bars.
 SIGNOFF_FLAGS ?=
-signoff: signoff-base signoff-dcrc signoff-g1250
+signoff: signoff-base signoff-dcrc signoff-g1250 signoff-meco
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -257,6 +260,10 @@ signoff-dcrc: signoff-base dcrc-rtl
 signoff-g1250: signoff-base
 	$(MAKE) VARIANT=g1250 gds check check-route layout-tests equivalence
 	$(SIGNOFF) run signoff/$(DESIGN)_g1250.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_g1250 -j $(THREADS)
+
+signoff-meco: signoff-base meco-rtl
+	$(MAKE) VARIANT=meco gds meco-bench layout-tests equivalence
+	$(SIGNOFF) run signoff/$(DESIGN)_meco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_meco -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff_early

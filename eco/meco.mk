@@ -43,3 +43,25 @@ finish: $(RESULTS)/6_final.odb
 # The scan chains are the base's
 $(REPORTS)/scan_chains.rpt: $(BASE_REPORTS)/scan_chains.rpt | $(REPORTS)
 	cp $< $@
+
+# Change list beside the hand-off views: the spares used, the nets routed
+# again and the masks that changed
+.PHONY: handoff-changes
+handoff-changes: $(RESULTS)/6_final.odb
+	cat $(REPORTS)/meco_changes.rpt $(REPORTS)/meco_layers.rpt > $(HANDOFF)/$(DESIGN).changes.txt
+
+# Setup and hold slack at the rewired registers, on the base's layout and on
+# the fixed base's, each extracted at both corners
+MECO_PATHS_DIR = $(TARGETS_DIR)/paths
+.PHONY: meco-paths
+meco-paths: $(RESULTS)/6_final.odb
+	mkdir -p $(MECO_PATHS_DIR)
+	for layout in base meco; do \
+	  def=$$(test $$layout = base && echo $(BASE_RESULTS)/6_final.def || echo $(RESULTS)/6_final.def); \
+	  for corner in slow fast; do \
+	    $(TARGETS_ENV) TARGETS_DEF=$$def TARGETS_CORNER=$$corner TARGETS_REGISTERS=$(RESULTS)/changed_registers.txt \
+	      $(OPENROAD) -no_init -exit -threads 4 tests/targets/meco_paths.tcl > $(MECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
+	      || { tail -5 $(MECO_PATHS_DIR)/$${layout}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) tests/targets/meco_paths.py $(MECO_PATHS_DIR) | tee $(REPORTS)/meco_paths.rpt
