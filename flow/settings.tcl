@@ -134,6 +134,10 @@ set eco_setup_margin 5
 # Global routing: share of each layer's tracks held back for the detailed router
 set routing_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
+# Metal-only ECO on the routed base: the changed nets are routed on these
+# layers alone, with the vias from V1 up to the top one's lower cut
+set eco_layers M2-M4
+
 # Fill, in both flavours: a gap beside an LVT cell takes LVT fill
 set fill_flavours [expr {$slvt_flavour ? {L R SL} : {L R}}]
 set fill_cells {}
