@@ -111,8 +111,12 @@ set_routing_layers -signal $eco_layers -clock $eco_layers
 global_route -allow_congestion -verbose
 step_done "global route"
 
+# Vias on the cell pins must keep their pads inside the pin shapes, because
+# a pad that sticks out changes M1. Without this the router put some V1 vias
+# on the edge of their pins.
+set pin_layer [[[[ord::get_db_tech] findLayer [lindex $eco_cuts 0]] getLowerLayer] getName]
 set drc_report [file rootname $::env(ECO_REPORT)]_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -via_in_pin_bottom_layer $pin_layer -via_in_pin_top_layer $pin_layer
 step_done "detailed route"
 
 # Router violations, opens and layers of the changed nets
