@@ -68,6 +68,22 @@ python3 $case_dir/rewire.py $base $out/stale_moves.txt $out/stale.def $out/stale
 tail -1 $out/stale_all.txt > $out/stale.txt
 expect_failure stale $out/stale.def "router violations"
 
+# A patch after a via, which the wire reader does not decode, must stop it
+python3 - $base $out/via_patch.def <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+nets = text.index("\nNETS ")
+via = re.compile(r" VIA23\n").search(text, nets)
+open(sys.argv[2], "w").write(text[:via.start()] + " VIA23 RECT ( -20 -9 20 9 )" + text[via.start() + 6:])
+EOF
+head -1 $out/nets.txt > $out/via_patch.txt
+if route $out/via_patch.def $out/via_patch.txt via_patch; then
+  echo "eco_route read a patch after a via"
+  exit 1
+fi
+grep -o "patch at opcode .* does not follow a path start" $out/via_patch.log
+
 expect_check_failure() {
   name=$1 def=$2 nets=$3 message=$4
   if ECO_DEF=$def ECO_NETS=$nets $pnr flow/eco_check.tcl > $out/$name.log 2>&1; then
