@@ -32,8 +32,8 @@ read-back      ``flow/eco_check.tcl``  ``ECO_DEF``, ``ECO_NETS``  PASS or FAIL f
 GDS            ``flow/merge_gds.py``   final DEF                  GDS
 =============  ======================  =========================  ============================================
 
-The two Tcl scripts run in the place-and-route tool with ``FLOW_DIR`` set
-and use four threads at most (``THREADS``). The proof below was run with
+The two Tcl scripts run in the place-and-route tool with ``FLOW_DIR`` set,
+on ``THREADS`` threads (4 where it is not set). The proof below was run with
 these commands from the top of the repository::
 
   export FLOW_DIR=$PWD/flow THREADS=4
@@ -64,7 +64,9 @@ M1 pin shapes (the via-in-pin rule on M1), so that M1 stays as it is.
 The listed nets lose their old wiring before they are routed. Only the
 listed nets go out to ``ECO_DEF_OUT``, and the splice copies their wiring
 into the patched DEF, so every byte outside the listed nets' NETS entries is
-the patched DEF's own.
+the patched DEF's own. ``ECO_DEF_OUT`` is also written when a check after
+routing fails, so that the wiring can be looked at, but the script then
+exits with 1.
 
 Checks
 ------

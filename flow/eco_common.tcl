@@ -1,6 +1,6 @@
 # Shared by the metal-only ECO scripts
 source $::env(FLOW_DIR)/settings.tcl
-set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 proc read_layout {def} {
   read_lef $::tech_lef
