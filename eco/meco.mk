@@ -24,7 +24,7 @@ $(RESULTS)/meco_edited.def: $(STAMPS)/meco_edit.sha | $(RESULTS)/changed_registe
 meco-edit: $(RESULTS)/meco_edited.def
 
 # The changed nets alone, with every other net held
-$(eval $(call stamp,meco_route,flow/eco_route.tcl flow/eco_splice.py flow/settings.tcl,$(STAMPS)/meco_edit.sha))
+$(eval $(call stamp,meco_route,flow/eco_route.tcl flow/eco_common.tcl flow/eco_splice.py flow/def_entries.py flow/settings.tcl,$(STAMPS)/meco_edit.sha))
 $(RESULTS)/6_final.def: $(STAMPS)/meco_route.sha | $(RESULTS)/meco_edited.def
 	ECO_DEF_IN=$(abspath $(RESULTS))/meco_edited.def ECO_NETS=$(abspath $(RESULTS))/meco_nets.txt \
 	  ECO_DEF_OUT=$(abspath $(RESULTS))/meco_routed_nets.def ECO_REPORT=$(abspath $(REPORTS))/meco_route.rpt \
@@ -32,11 +32,14 @@ $(RESULTS)/6_final.def: $(STAMPS)/meco_route.sha | $(RESULTS)/meco_edited.def
 	$(PYTHON) flow/eco_splice.py $(RESULTS)/meco_edited.def $(RESULTS)/meco_routed_nets.def $(RESULTS)/meco_nets.txt $@
 meco-route: $(RESULTS)/6_final.def
 
-# Database and netlist of the final layout, and the masks that changed
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.v &: $(RESULTS)/6_final.def flow/meco_finish.tcl
+# Database and netlist of the final layout, the changed nets read back, and
+# the masks that changed
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v &: $(RESULTS)/6_final.def flow/meco_finish.tcl flow/eco_check.tcl flow/eco_layers.py
 	$(PNR) flow/meco_finish.tcl > $(LOGS)/meco_finish.log 2>&1 || (tail -20 $(LOGS)/meco_finish.log; exit 1)
-	$(PYTHON) flow/eco_layers.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def > $(REPORTS)/meco_layers.rpt \
-	  || { cat $(REPORTS)/meco_layers.rpt; exit 1; }
+	ECO_DEF=$(abspath $(RESULTS))/6_final.def ECO_NETS=$(abspath $(RESULTS))/meco_nets.txt \
+	  $(PNR) flow/eco_check.tcl > $(LOGS)/meco_check.log 2>&1 || (tail -20 $(LOGS)/meco_check.log; exit 1)
+	$(PYTHON) flow/eco_layers.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def flow/settings.tcl $(RESULTS)/meco_nets.txt \
+	  > $(REPORTS)/meco_layers.rpt || { cat $(REPORTS)/meco_layers.rpt; exit 1; }
 	cat $(REPORTS)/meco_layers.rpt
 finish: $(RESULTS)/6_final.odb
 

@@ -1,5 +1,8 @@
 # Shared by the metal-only ECO scripts
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(ECO_LAYERS)]} {
+  set eco_layers $::env(ECO_LAYERS)
+}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 proc read_layout {def} {

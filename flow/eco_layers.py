@@ -8,6 +8,7 @@ wiring or the pins of a net outside it changed. A via's pad below the lowest
 ECO layer (M1 under V1) counts as no change of that mask when it lies on a
 pin of a cell of its net, which already draws it.
 """
+import os
 import re
 import sys
 import tkinter
@@ -20,7 +21,8 @@ def read_settings(path):
     tcl = tkinter.Tcl()
     tcl.eval(f"source {{{path}}}")
     cell_lefs = list(tcl.splitlist(tcl.eval("concat $cell_lefs $macro_lefs")))
-    return tcl.eval("set tech_lef"), cell_lefs, tcl.eval("set eco_layers").split("-")
+    layers = os.environ.get("ECO_LAYERS") or tcl.eval("set eco_layers")
+    return tcl.eval("set tech_lef"), cell_lefs, layers.split("-")
 
 
 class Tech:

@@ -11,11 +11,19 @@ set dbu [$block getDbUnitsPerMicron]
 # Edit list
 set gates {}
 set drives {}
+set rewires {}
+set expects {}
 proc gate {name type args} {
   dict set ::gates $name [list $type $args]
 }
 proc drive {register name} {
   lappend ::drives $register $name
+}
+proc rewire {register pin name} {
+  lappend ::rewires [list $register $pin $name]
+}
+proc expect {register master pin input} {
+  lappend ::expects [list $register $master $pin $input]
 }
 source $::env(MECO_EDITS)
 
@@ -42,7 +50,11 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-set driven [lsort [dict keys $drives]]
+set driven [dict keys $drives]
+foreach edit $rewires {
+  lappend driven [lindex $edit 0]
+}
+set driven [lsort -unique $driven]
 if {$driven ne [lsort $changed]} {
   error "meco_edit: the list drives {$driven}, the changed registers are {[lsort $changed]}"
 }
@@ -50,9 +62,23 @@ if {$driven ne [lsort $changed]} {
 # Gate pins by type
 set pin_order {INV {A} BUF {A} NAND2 {A B} NOR2 {A B} AOI22 {A1 A2 B1 B2} OAI22 {A1 A2 B1 B2}}
 
+# The cell that drives a register's data input
+proc data_driver {register} {
+  foreach iterm [[[[register $register] findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "meco_edit: nothing drives the data input of $register"
+}
+
 # Each gate serves the first register that its output reaches
 set serves {}
-dict for {register name} $drives {
+set targets $drives
+foreach edit $rewires {
+  lappend targets [lindex $edit 0] [lindex $edit 2]
+}
+foreach {register name} $targets {
   set queue [list $name]
   while {[llength $queue]} {
     set current [lindex $queue 0]
@@ -114,17 +140,25 @@ dict for {name spec} $gates {
 }
 
 # Nets of the inputs, before any edit
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "meco_edit: no port $name"
+proc input_net {input} {
+  switch -- [lindex $input 0] {
+    qn { return [[[register [lindex $input 1]] findITerm QN] getNet] }
+    d { return [[[register [lindex $input 1]] findITerm D] getNet] }
+    driver { return [[[data_driver [lindex $input 1]] findITerm [lindex $input 2]] getNet] }
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] ne "" && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  error "meco_edit: input $input"
+}
+
+# The cells that the list expects to find
+foreach edit $expects {
+  lassign $edit register master pin input
+  set cell [data_driver $register]
+  if {![string match $master [[$cell getMaster] getName]]} {
+    error "meco_edit: the data input of $register is driven by [[$cell getMaster] getName], not $master"
   }
-  return $net
+  if {[[$cell findITerm $pin] getNet] ne [input_net $input]} {
+    error "meco_edit: pin $pin of [$cell getName] is not on $input"
+  }
 }
 proc cluster_tie {inst level} {
   regexp "^(${::spare_prefix}\[0-9\]+)_" [$inst getName] -> cluster
@@ -147,12 +181,9 @@ dict for {name spec} $gates {
   set nets {}
   foreach input $inputs {
     switch -- [lindex $input 0] {
-      qn { set net [[[register [lindex $input 1]] findITerm QN] getNet] }
-      d { set net [[[register [lindex $input 1]] findITerm D] getNet] }
-      port { set net [port_net [lindex $input 1]] }
       gate { set net [dict get $outputs [lindex $input 1]] }
       low - high { set net [cluster_tie $inst $input] }
-      default { error "meco_edit: input $input of $name" }
+      default { set net [input_net $input] }
     }
     if {$net eq "NULL"} {
       error "meco_edit: input $input of $name has no net"
@@ -188,8 +219,15 @@ dict for {name inst} $chosen {
   lassign [centre $inst] x y
   puts $change_list [format "%-13s %-21s %7.2f %7.2f    %s" $name [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [dict get $serves $name]]
 }
+set pins {}
 dict for {register name} $drives {
-  set iterm [[register $register] findITerm D]
+  lappend pins [[register $register] findITerm D] $name
+}
+foreach edit $rewires {
+  lassign $edit register pin name
+  lappend pins [[data_driver $register] findITerm $pin] $name
+}
+foreach {iterm name} $pins {
   touch [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $outputs $name]
