@@ -1,19 +1,19 @@
 name,figure,value
 polar_dec,bench_n512_interval_cycles,1451
 polar_dec,bench_n512_latency_cycles,1949
-polar_dec,cell_area_um2,12116.3
+polar_dec,cell_area_um2,12221.6
 polar_dec,core_area_um2,34144.5
 polar_dec,die_area_um2,35794.2
 polar_dec,excepted_endpoints,360
 polar_dec,exceptions,16
-polar_dec,hold_slack_ns,0.008338
+polar_dec,hold_slack_ns,0.008683
 polar_dec,max_delays_ns,5.909
 polar_dec,period_ns,0.909
-polar_dec,power_mw,174.071
-polar_dec,setup_slack_ns,0.016061
+polar_dec,power_mw,174.659
+polar_dec,setup_slack_ns,0.018706
 polar_dec,synth_cells,79923
-polar_dec,timed_endpoints,50056
-polar_dec,wire_length_um,530278
+polar_dec,timed_endpoints,50214
+polar_dec,wire_length_um,535709
 polar_dec_dcrc,bench_dcrc_early_stops,36
 polar_dec_dcrc,bench_dcrc_false_alarms,0
 polar_dec_dcrc,bench_dcrc_n512_interval_cycles,1451
