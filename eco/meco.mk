@@ -41,11 +41,8 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.v &: $(RESULTS)/6_final.def flow/meco_
 	$(PYTHON) flow/eco_layers.py $(BASE_RESULTS)/6_final.def $(RESULTS)/6_final.def flow/settings.tcl $(RESULTS)/meco_nets.txt \
 	  > $(REPORTS)/meco_layers.rpt || { cat $(REPORTS)/meco_layers.rpt; exit 1; }
 	cat $(REPORTS)/meco_layers.rpt
+	cp $(BASE_REPORTS)/scan_chains.rpt $(REPORTS)/scan_chains.rpt
 finish: $(RESULTS)/6_final.odb
-
-# The scan chains are the base's
-$(REPORTS)/scan_chains.rpt: $(BASE_REPORTS)/scan_chains.rpt | $(REPORTS)
-	cp $< $@
 
 # Change list beside the hand-off views: the spares used, the nets routed
 # again and the masks that changed

@@ -20,12 +20,15 @@ synth = "build/polar_dec_meco/results/1_synth.v"
 def = "build/polar_dec_meco/results/6_final.def"
 gds = "build/polar_dec_meco/results/6_final.gds"
 
-# Only M2 to M4 and the vias V1 to V3 may change: the base layers, M1, the
-# supply layers M8 and M9 and everything from V4 up are the base's
+# Only M2 to M4 and the vias V1 to V3 may change: the base layers and
+# everything from V4 up, the supply layers M8 and M9 among them, are the
+# base's. M1 is held by flow/eco_layers.py, not here, because each new V1
+# via brings its M1 enclosure, which lies inside the M1 pin of its cell but
+# counts here as an M1 change.
 [frozen]
 start = "build/polar_dec/results/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[mode]]
 name = "func"
