@@ -65,3 +65,17 @@ meco-paths: $(RESULTS)/6_final.odb
 	  done; \
 	done
 	$(PYTHON) tests/targets/meco_paths.py $(MECO_PATHS_DIR) | tee $(REPORTS)/meco_paths.rpt
+
+# Picture of the change: the changed nets by layer (M2 cyan, M3 yellow, M4
+# magenta) and the spares used (red), over the placed cells around them
+MECO_IMAGE_RESOLUTION := 0.1
+.PHONY: meco-image
+meco-image: doc/images/meco_change.png
+doc/images/meco_change.png: $(RESULTS)/6_final.odb flow/meco_image.tcl flow/meco_image.py | doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(RESULTS)/6_final.def) IMAGE_RESOLUTION=$(MECO_IMAGE_RESOLUTION) \
+	  IMAGE=$(abspath $(REPORTS))/meco_full.png openroad -no_init -exit flow/meco_image.tcl > $(LOGS)/image_meco.log 2>&1 \
+	  || (tail -20 $(LOGS)/image_meco.log; exit 1)
+	$(PYTHON) flow/meco_image.py $(RESULTS)/6_final.def $(RESULTS)/meco_nets.txt $(REPORTS)/meco_changes.rpt \
+	  $(MECO_IMAGE_RESOLUTION) $(REPORTS)/meco_change.mvg > $(REPORTS)/meco_crop.txt
+	convert $(REPORTS)/meco_full.png -draw "$$(cat $(REPORTS)/meco_change.mvg)" -crop $$(cat $(REPORTS)/meco_crop.txt) \
+	  +repage -colors 64 $@
