@@ -9,7 +9,8 @@ the base and the final revision ``dcrc`` with distributed CRC pruning. Both
 are placed by the same floorplan on the same outline, with the same pins,
 macros and power grid, so one slot in the parent takes either of them. The
 base also comes as a 1.25 GHz grade for the same slot (The 1.25 GHz
-grade, below). The
+grade, below), and as the fixed base, whose admission after a descriptor
+error was fixed in metal only (The fixed base, below). The
 function at the ports is defined in the polar_dec interface, and the pruning
 in the polar_dec final revision.
 
@@ -465,3 +466,56 @@ the larger current of the faster clock at the same points.
 The views are written as the base's are, each corner's Liberty in a
 session of its own. The scan chains have the base's lengths and ports, and
 the grade's scan DEF gives their order in its own layout.
+
+The fixed base
+--------------
+
+The fixed base (``meco``) is the base with one functional fix made in metal
+only, as it would be once the base's base layers are on mask. It has the
+base's cells in the base's places, fill and decaps too, the base's pins,
+outline and supply wiring, and the same M1 and masks from V4 up, so it
+takes the base's slot with no change. Software tells it from the base by
+``ID``, and sees the fixed admission after a descriptor error (polar_dec
+interface, Flow control and throughput). ``make VARIANT=meco`` builds it
+into ``build/polar_dec_meco`` from the base's routed database of the same
+make run, and ``make handoff`` writes its views into
+``build/handoff/meco`` with a change list beside them
+(``polar_dec.changes.txt``: the spares used, the nets routed again and the
+masks that changed).
+
+===============================  =====================================  =====================================
+item                             base                                   fixed base (``meco``)
+===============================  =====================================  =====================================
+``ID`` (0x000)                   0x5044_0501                            0x5044_0502
+admission after a descriptor     follows the schedule counted from the  from the cycle after the error's
+error                            copied pattern words                   check, as if idle
+cells, places, fill              as placed                              the base's, 9 of 790 spares rewired
+masks                            --                                     M2, M3, M4 and V1, V2, V3 changed
+nets routed again                --                                     24 (16 new, 8 that gained or lost
+                                                                        pins)
+===============================  =====================================  =====================================
+
+Every layout, the base, the final revision and the grade, carries 79
+clusters of spare cells for such a change (polar_dec specification, Spare
+cells). The final revision and the grade carry the spares but not the
+fix, which would be a later change of their own.
+
+The fix rewires two cones. The admission register's AO221 takes the DONE
+state into its state[2] term through a NOR2, two AOI22 and two inverters,
+because its data net runs on M5 and M6 and would have to be routed again
+in whole. The
+two ID bits take the net that already holds ~(take_read & address == 0) at
+``response[30]``'s data input, through a NAND2 and an inverter each. No
+cell moved, and the slack of the rewired registers stayed well clear:
+
+========================  ===============  ===============  ==============  ==============
+register                  setup SS, base   setup SS, fixed  hold FF, base   hold FF, fixed
+========================  ===============  ===============  ==============  ==============
+``admit``                 485.4 ps         485.4 ps         49.0 ps         55.0 ps
+``response[0]``           1,965.9 ps       1,942.1 ps       44.6 ps         46.8 ps
+``response[1]``           1,971.5 ps       1,944.6 ps       44.6 ps         35.9 ps
+========================  ===============  ===============  ==============  ==============
+
+These come from ``make VARIANT=meco meco-paths``, which extracts each
+layout by the kit's rules at both corners. The slack of the SRAM paths,
+the power and the drop are estimates as in the base.
