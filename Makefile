@@ -11,8 +11,8 @@ THREADS    ?= 8
 # The final revision (VARIANT=dcrc) is the RTL with eco/dcrc.patch applied,
 # taken through the same flow in a build folder of its own
 VARIANT    ?= base
-# The 1.25 GHz grade (VARIANT=g1250) is the base at an 800 ps core_clk, from
-# the RTL with eco/g1250.patch applied and constraints of its own
+# The 1.25 GHz grade (VARIANT=g1250) is the base RTL at an 800 ps core_clk,
+# which flow/settings.tcl sets for it
 ifeq ($(VARIANT),dcrc)
 DESIGN_JSON ?= designs/$(DESIGN)_dcrc.json
 BUILD_DIR   ?= build/$(DESIGN)_dcrc
@@ -30,9 +30,10 @@ export FLOW_VARIANT := $(VARIANT)
 # Set, not defaulted: a make of one revision called from the other would
 # otherwise take the caller's exported list
 RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-# Set by the variant, not defaulted: a make of one variant called from
-# another would otherwise take the caller's exported constraints
-FUNC_SDC   := constraints/$(if $(filter g1250,$(VARIANT)),func_g1250,func).sdc
+# One file for every variant. The core_clk period comes from
+# flow/settings.tcl through FLOW_VARIANT, so a make of one variant called
+# from another still times at its own period.
+FUNC_SDC   := constraints/func.sdc
 SIGNOFF    ?= signoff
 
 TOOLS_DIR   := $(CURDIR)/tools

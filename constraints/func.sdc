@@ -1,7 +1,12 @@
 # polar_dec functional mode, in ps and fF
 
 # core_clk
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# The period is the variant's, in ps. flow/settings.tcl sets core_clk_period
+# for synthesis and layout, and each sign-off mode sets it in its vars.
+if {![info exists ::core_clk_period] || ![string is double -strict $::core_clk_period]} {
+  error "core_clk_period must hold the variant's core_clk period in ps"
+}
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -64,7 +69,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 # rst_sync in their own domain, so they have no input delay. The bound keeps
 # the path from the pin through the synchronizer's clear within one core_clk
 # period, and hold does not apply to an asynchronous assertion.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Scan ports
@@ -86,8 +91,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # acknowledge pass two-stage synchronizers, and FIFO words and status copies
 # are held stable until a synchronized pointer or request qualifies them.
 # One core_clk period bounds the skew between the bits of each crossing.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

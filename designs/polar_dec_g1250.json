@@ -98,7 +98,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/func_g1250.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -36,6 +36,11 @@ foreach vt {LVT RVT} {
 # The macros have one typical view each, which serves both corners
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
+# Clocks. The constraints take the core_clk period from here, in ps, and
+# the 1.25 GHz grade sets its own below. The sign-off configurations set the
+# same number in the vars of their modes.
+set core_clk_period 909
+
 # Cells kept out of synthesis and repair. Flops without a scan twin and
 # latches go, and so do the smallest sizes (*xp*, *x1p*), as in the kit's own
 # flow. DFFASRHQNx1 stays for the reset synchronizers. Scan flops come in by
@@ -103,6 +108,7 @@ set m8_width 1.6
 set m8_pitch 9.72
 set m8_spacing 2.4
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "g1250"} {
+  set core_clk_period 800
   lappend dont_use *_ASAP7_75t_R *_ASAP7_75t_SL
   set synth_dont_use [concat $dont_use SDF*]
   foreach corner {SS FF} list {slow_libs fast_libs} {

@@ -19,9 +19,12 @@ synth = "build/polar_dec/results/1_synth.v"
 def = "build/polar_dec/results/6_final.def"
 gds = "build/polar_dec/results/6_final.gds"
 
+# core_clk_period is the functional period in ps, as flow/settings.tcl sets
+# it for this variant
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { core_clk_period = "909" }
 
 [[mode]]
 name = "shift"

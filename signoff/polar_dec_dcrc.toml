@@ -30,9 +30,12 @@ figure = "synth_cells"
 min = 82000
 max = 91000
 
+# core_clk_period is the functional period in ps, as flow/settings.tcl sets
+# it for this variant
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { core_clk_period = "909" }
 
 [[mode]]
 name = "shift"

@@ -25,9 +25,12 @@ gds = "build/polar_dec_g1250/results/6_final.gds"
 start = "build/polar_dec/results/6_final.def"
 keep = ["pins", "outline"]
 
+# core_clk_period is the functional period in ps, as flow/settings.tcl sets
+# it for this variant
 [[mode]]
 name = "func"
-sdc = ["constraints/func_g1250.sdc"]
+sdc = ["constraints/func.sdc"]
+vars = { core_clk_period = "800" }
 
 [[mode]]
 name = "shift"
