@@ -10,5 +10,5 @@ synth_unit = mkdir -p $(ROOT)/build/unit_synth/$(1)/results $(ROOT)/build/unit_s
   FLOW_DIR=$(ROOT)/flow FLOW_HOME=$(FLOW_HOME) THREADS=4 DESIGN_TOP=$(1) RTL_FILES="$(2)" \
   FUNC_SDC=$(ROOT)/constraints/units/$(1).sdc \
   RESULTS_DIR=$(ROOT)/build/unit_synth/$(1)/results REPORTS_DIR=$(ROOT)/build/unit_synth/$(1)/reports \
-  $(SYNTH) > $(ROOT)/build/unit_synth/$(1)/synth.log 2>&1 && \
+  gatesyn --run-record $(ROOT)/build/unit_synth/$(1)/reports/synth.run.json $(SYNTH_SCRIPT) > $(ROOT)/build/unit_synth/$(1)/synth.log 2>&1 && \
   grep -h "FLOW-040" $(ROOT)/build/unit_synth/$(1)/synth.log
