@@ -1,5 +1,12 @@
 # polar_dec scan shift mode, in ps and fF
 
+# Functional period
+# The crossing bound at the end is the variant's functional core_clk period,
+# set as for func.sdc, and not the shift clock's.
+if {![info exists ::core_clk_period] || ![string is double -strict $::core_clk_period]} {
+  error "core_clk_period must hold the variant's functional core_clk period in ps"
+}
+
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -72,8 +79,8 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # No chain crosses between the clocks, which stay asynchronous in shift. The
 # crossings that remain (into macro pins and clock gate enables) keep the
 # functional bound of one core_clk period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -20,7 +20,7 @@ def = "build/polar_dec/results/6_final.def"
 gds = "build/polar_dec/results/6_final.gds"
 
 # core_clk_period is the functional period in ps, as flow/settings.tcl sets
-# it for this variant
+# it for this variant. shift.sdc takes it for its crossing bound.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -29,6 +29,7 @@ vars = { core_clk_period = "909" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_clk_period = "909" }
 
 # Scan ports in functional mode, which the locked limits leave without a
 # budget: the payload ports' for the core chains, the ring's for chain 15

@@ -31,7 +31,7 @@ min = 82000
 max = 91000
 
 # core_clk_period is the functional period in ps, as flow/settings.tcl sets
-# it for this variant
+# it for this variant. shift.sdc takes it for its crossing bound.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -40,6 +40,7 @@ vars = { core_clk_period = "909" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_clk_period = "909" }
 
 # Scan ports in functional mode, which the locked limits leave without a
 # budget: the payload ports' for the core chains, the ring's for chain 15

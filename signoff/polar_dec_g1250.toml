@@ -26,7 +26,7 @@ start = "build/polar_dec/results/6_final.def"
 keep = ["pins", "outline"]
 
 # core_clk_period is the functional period in ps, as flow/settings.tcl sets
-# it for this variant
+# it for this variant. shift.sdc takes it for its crossing bound.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -35,6 +35,7 @@ vars = { core_clk_period = "800" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_clk_period = "800" }
 
 # Scan ports in functional mode, which the locked limits leave without a
 # budget: the payload ports' for the core chains, the ring's for chain 15
