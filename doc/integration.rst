@@ -308,7 +308,10 @@ so ``flow/lef_notch.py`` cuts each obstruction back to the L and stops if a
 pin shape reaches into the notch, which leaves the notch to the parent. The
 routed GDS of both revisions has no shape in the notch. The shift-mode
 constraints are not part of the hand-off, and the parent's test timing takes
-them from ``constraints/shift.sdc``.
+them from ``constraints/shift.sdc``. That file bounds the crossings at the
+functional period, so the parent must set the Tcl variable
+``core_clk_period`` to it in ps (909 for both revisions, 800 for the
+1.25 GHz grade) before reading the file, which otherwise stops with an error.
 
 The scan DEF is traced through the nets of the routed DEF. DEF has no field
 for a chain's clock or inversions, so a table of comments at the head of the
@@ -433,8 +436,11 @@ hold uncertainty, the 5% derates, 10% on the SRAM views, ``ring_clk`` at
 and 2.5 ns, table above), which take a larger share of the shorter period.
 The bounds that the 1.1 GHz constraints set at one period (each reset pin
 to its synchronizer's clear, and the skew between the bits of each
-crossing) are 800 ps. The grade's constraints are
-``constraints/func_g1250.sdc``; shift mode is the base's.
+crossing) are 800 ps, and so is the crossing bound of shift mode. All
+three layouts read the same ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which take the period from ``core_clk_period``.
+The flow sets it by variant in ``flow/settings.tcl``, and each sign-off
+configuration sets it for both of its modes.
 
 ==================================  ===========================  =================================
 item                                1.1 GHz base (``r23``)       1.25 GHz grade (``r28``)
