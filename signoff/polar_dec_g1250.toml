@@ -25,13 +25,17 @@ gds = "build/polar_dec_g1250/results/6_final.gds"
 start = "build/polar_dec/results/6_final.def"
 keep = ["pins", "outline"]
 
+# core_clk_period is the functional period in ps, as flow/settings.tcl sets
+# it for this variant. shift.sdc takes it for its crossing bound.
 [[mode]]
 name = "func"
-sdc = ["constraints/func_g1250.sdc"]
+sdc = ["constraints/func.sdc"]
+vars = { core_clk_period = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_clk_period = "800" }
 
 # Scan ports in functional mode, which the locked limits leave without a
 # budget: the payload ports' for the core chains, the ring's for chain 15

@@ -30,13 +30,17 @@ start = "build/polar_dec/results/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
+# core_clk_period is the functional period in ps, as flow/settings.tcl sets
+# it for this variant. shift.sdc takes it for its crossing bound.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { core_clk_period = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_clk_period = "909" }
 
 # Scan ports in functional mode, which the locked limits leave without a
 # budget: the payload ports' for the core chains, the ring's for chain 15
