@@ -262,7 +262,7 @@ signoff-g1250: signoff-base
 	$(SIGNOFF) run signoff/$(DESIGN)_g1250.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_g1250 -j $(THREADS)
 
 signoff-meco: signoff-base meco-rtl
-	$(MAKE) VARIANT=meco gds meco-bench layout-tests equivalence
+	$(MAKE) VARIANT=meco gds meco-paths meco-bench layout-tests equivalence
 	$(SIGNOFF) run signoff/$(DESIGN)_meco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_meco -j $(THREADS)
 
 clean:
