@@ -395,14 +395,16 @@ it toggles in function mode, where the RTL ties it to 0.
 =========================  ==================  ==================  ============
 chains                     flops, base         flops, final        clock
 =========================  ==================  ==================  ============
-0 to 14                    734 or 735          773 or 774          ``core_clk``
+0 to 14                    740 or 741          778 or 779          ``core_clk``
 15                         507                 507                 ``ring_clk``
-total                      11,529              12,111              both
+total                      11,608              12,190              both
 =========================  ==================  ==================  ============
 
 These lengths are those of each layout's netlist as the shift test traces
-it (``make scan-test``), and every chain of both revisions shifted its
-pattern through (863 and 902 cycles of the test). No capture pattern has
+it (``make scan-test``), the 79 spare flops of each layout included, and
+every chain of both revisions shifted its pattern through (869 and 907
+cycles of the test). The grade's and the fixed base's chains are the
+base's lengths. No capture pattern has
 been run.
 
 What rests on the SRAMs' typical views

@@ -39,6 +39,8 @@ r26-mutant-proofs     formal proofs    --              --     --            --  
 r27-g1250-trials      placement        -2.3 ps flow    -6.6   --            --        --   12,292 um2
 r28-g1250-closure     whole sign-off   +6.9 ps         0      +6.5 ps       --        0    12,618 um2
 r29-release           whole sign-off   three, as r23   0      as r23, r28   --        0    --
+r30-spares            whole sign-off   +18.7 ps        0      +8.7 ps       --        0    12,222 um2
+r31-meco              sign-off, part   +18.7 ps        0      +8.7 ps       --        0    12,222 um2
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
