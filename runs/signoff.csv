@@ -22,31 +22,47 @@ polar_dec_dcrc,bench_dcrc_noise_codewords,36
 polar_dec_dcrc,bench_dcrc_stop_leaves,17
 polar_dec_dcrc,bench_n512_interval_cycles,1451
 polar_dec_dcrc,bench_n512_latency_cycles,1949
-polar_dec_dcrc,cell_area_um2,13059.1
+polar_dec_dcrc,cell_area_um2,13165.1
 polar_dec_dcrc,core_area_um2,34144.5
 polar_dec_dcrc,die_area_um2,35794.2
 polar_dec_dcrc,excepted_endpoints,360
 polar_dec_dcrc,exceptions,16
-polar_dec_dcrc,hold_slack_ns,0.008453
+polar_dec_dcrc,hold_slack_ns,0.008281
 polar_dec_dcrc,max_delays_ns,5.909
 polar_dec_dcrc,period_ns,0.909
-polar_dec_dcrc,power_mw,175.532
-polar_dec_dcrc,setup_slack_ns,0.016411
+polar_dec_dcrc,power_mw,175.653
+polar_dec_dcrc,setup_slack_ns,0.017084
 polar_dec_dcrc,synth_cells,87979
-polar_dec_dcrc,timed_endpoints,52384
-polar_dec_dcrc,wire_length_um,568038
+polar_dec_dcrc,timed_endpoints,52542
+polar_dec_dcrc,wire_length_um,567249
 polar_dec_g1250,bench_n512_interval_cycles,1451
 polar_dec_g1250,bench_n512_latency_cycles,1949
-polar_dec_g1250,cell_area_um2,12618.3
+polar_dec_g1250,cell_area_um2,12802
 polar_dec_g1250,core_area_um2,34144.5
 polar_dec_g1250,die_area_um2,35794.2
 polar_dec_g1250,excepted_endpoints,360
 polar_dec_g1250,exceptions,16
-polar_dec_g1250,hold_slack_ns,0.006477
-polar_dec_g1250,max_delays_ns,6.709
+polar_dec_g1250,hold_slack_ns,0.007628
+polar_dec_g1250,max_delays_ns,5.8
 polar_dec_g1250,period_ns,0.8
-polar_dec_g1250,power_mw,194.507
-polar_dec_g1250,setup_slack_ns,0.006893
+polar_dec_g1250,power_mw,194.327
+polar_dec_g1250,setup_slack_ns,0.00728
 polar_dec_g1250,synth_cells,79731
-polar_dec_g1250,timed_endpoints,50056
-polar_dec_g1250,wire_length_um,552299
+polar_dec_g1250,timed_endpoints,50214
+polar_dec_g1250,wire_length_um,553794
+polar_dec_meco,bench_admission_gap_cycles,26
+polar_dec_meco,bench_n512_interval_cycles,1451
+polar_dec_meco,bench_n512_latency_cycles,1949
+polar_dec_meco,cell_area_um2,12221.6
+polar_dec_meco,core_area_um2,34144.5
+polar_dec_meco,die_area_um2,35794.2
+polar_dec_meco,excepted_endpoints,360
+polar_dec_meco,exceptions,16
+polar_dec_meco,hold_slack_ns,0.008683
+polar_dec_meco,max_delays_ns,5.909
+polar_dec_meco,period_ns,0.909
+polar_dec_meco,power_mw,174.659
+polar_dec_meco,setup_slack_ns,0.018706
+polar_dec_meco,synth_cells,79535
+polar_dec_meco,timed_endpoints,50214
+polar_dec_meco,wire_length_um,535968
