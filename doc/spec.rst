@@ -577,8 +577,9 @@ its clock on the core clock net, so the tree builder balances it and the
 chains take it like any other flop. A flop with a tied clock would be an
 unclocked register in timing and in our clock-tree check.
 
-The count is set by the grid: 79 clusters of 10 cells in the base, 790 cells
-and 88.7 um2 (0.74% of the design's cell area and 0.32% of the L-core). The
+The count is set by the grid: 79 clusters of 10 cells in every layout, 790
+cells and 88.7 um2 (0.73% of the base's cell area and 0.32% of the L-core,
+``r30-spares``). The
 floorplan check holds between 600 and 900 spare cells, every cluster
 complete, every gate input on its cluster's tie and every output open, and a
 cluster centre within 15 um of every register.
