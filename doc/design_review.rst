@@ -262,7 +262,7 @@ Findings
        53% +- 3 as before and gives the spares' count and area beside it;
        the size figures count cells without spares and give the spares
        beside them.
-     - the floorplan check on all three layouts with spares and its negative
+     - the floorplan check on the three placed layouts with spares and its negative
        cases, among them an untied spare (``make check check-test``,
        ``r30-spares``)
    * - M2

@@ -273,9 +273,9 @@ ports                                      inside the block
 =========================================  ================================================================
 
 ``make handoff`` writes the views of the base into ``build/handoff/base``,
-those of the final revision into ``build/handoff/dcrc`` and those of the
-1.25 GHz grade into ``build/handoff/g1250``. The file names are the same
-for all three.
+those of the final revision into ``build/handoff/dcrc``, those of the
+1.25 GHz grade into ``build/handoff/g1250`` and those of the fixed base
+into ``build/handoff/meco``. The file names are the same for all four.
 
 =======================  ================================================  =======================
 file                     contents                                          corner
@@ -320,7 +320,7 @@ file gives them, and every buffer and inverter between two flops, or between
 a flop and a port, stands in a comment at its place on the chain.
 ``make scandef-check`` holds the file to the chains that the shift test
 traces in the layout netlist and to those that OpenROAD's DEF reader takes
-from it. All three layouts agree on all 16 chains, and ``make scandef-test``
+from it. All four layouts agree on all 16 chains, and ``make scandef-test``
 shows that the check refuses a copy with two flops swapped and an inverter
 added.
 
@@ -440,7 +440,7 @@ and 2.5 ns, table above), which take a larger share of the shorter period.
 The bounds that the 1.1 GHz constraints set at one period (each reset pin
 to its synchronizer's clear, and the skew between the bits of each
 crossing) are 800 ps, and so is the crossing bound of shift mode. All
-three layouts read the same ``constraints/func.sdc`` and
+four layouts read the same ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, which take the period from ``core_clk_period``.
 The flow sets it by variant in ``flow/settings.tcl``, and each sign-off
 configuration sets it for both of its modes.
