@@ -71,7 +71,7 @@ The outline is frozen in the flow settings, and the floorplan check fails a
 layout whose die or notch differs. The final revision's layout came out with
 the base's outline, pin sides and macro orientations, and its sign-off's
 ``frozen`` check found no change of pins or outline against the base's
-routed layout (run ``r23-clock-signoff``).
+routed layout (run ``r32-release``).
 
 Pins
 ----
@@ -167,16 +167,17 @@ clock           function mode        shift mode  uncertainty (setup, hold)      
 ``core_clk`` is timed at the slow corner (SS, 0.63 V, 100 C), where it must
 reach 1.1 GHz. Each clock has one balanced tree inside the block, and the
 SRAM clock pins a balanced tree of their own that leads the registers. On
-the extracted layouts (run ``r23-clock-signoff``):
+the extracted layouts of release 1.3 (``make clock-tree``, run
+``r32-release``):
 
 ==================================  =============  ===============  =============
 ``core_clk``                        base           final revision   our target
 ==================================  =============  ===============  =============
-insertion delay, SS                 274.4 ps       283.7 ps         303 ps
-register skew, SS                   27.6 ps        24.0 ps          30 ps
-register skew, FF                   26.0 ps        21.7 ps          30 ps
-SRAM clock ahead of the mean, SS    28.8-37.7 ps   34.6-45.7 ps     20-60 ps
-SRAM clock ahead of the mean, FF    15.0-25.4 ps   19.4-29.7 ps     10-35 ps
+insertion delay, SS                 280.9 ps       298.2 ps         303 ps
+register skew, SS                   24.8 ps        25.4 ps          30 ps
+register skew, FF                   18.0 ps        22.4 ps          30 ps
+SRAM clock ahead of the mean, SS    29.6-35.5 ps   41.0-52.9 ps     20-60 ps
+SRAM clock ahead of the mean, FF    18.9-25.0 ps   25.2-33.2 ps     10-35 ps
 ==================================  =============  ===============  =============
 
 Both resets are active low and may be asserted asynchronously. Each is
@@ -328,10 +329,10 @@ Both revisions passed the whole sign-off, and all 42 slack items, the port
 budgets of both modes among them, passed in each.
 
 ==================  ======================  ======================
-figure              base (``r23``)          final (``r23``)
+figure              base (``r32``)          final (``r32``)
 ==================  ======================  ======================
-setup slack, SS     +16.1 ps                +16.4 ps
-hold slack, FF      +8.3 ps                 +8.5 ps
+setup slack, SS     +18.7 ps                +17.1 ps
+hold slack, FF      +8.7 ps                 +8.3 ps
 ==================  ======================  ======================
 
 Power and supply
@@ -365,9 +366,9 @@ top of these figures, about 6 mW for a 32x46 register file, so each SRAM
 draws some 9 mA.
 
 ===========================  ==========================  ==========================
-figure                       base (``r23``)              final (``r23``)
+figure                       base (``r32``)              final (``r32``)
 ===========================  ==========================  ==========================
-power at the workload        174.1 mW (estimate),        175.5 mW (estimate),
+power at the workload        174.7 mW (estimate),        175.7 mW (estimate),
                              161.6 mW of it SRAM power   161.6 mW of it SRAM power
 static IR drop, VDD and VSS  2.69%, 2.30% (estimate)     2.69%, 2.30% (estimate)
 feed points, VDD and VSS     140 and 144                 140 and 144
@@ -446,25 +447,32 @@ The flow sets it by variant in ``flow/settings.tcl``, and each sign-off
 configuration sets it for both of its modes.
 
 ==================================  ===========================  =================================
-item                                1.1 GHz base (``r23``)       1.25 GHz grade (``r28``)
+item                                1.1 GHz base (``r32``)       1.25 GHz grade (``r32``)
 ==================================  ===========================  =================================
 ``core_clk`` at SS                  909 ps                       800 ps
 reset and crossing bounds           909 ps                       800 ps
-cell flavours                       LVT and RVT                  LVT; SLVT on the clock trunk and
-                                                                 SRAM tree (407 cells) and on
-                                                                 cells of paths that missed after
-                                                                 routing (120); 0.56% of cells
-placed cells                        86,989                       94,076
-setup slack, SS                     +16.1 ps                     +6.9 ps
-hold slack, FF                      +8.3 ps                      +6.5 ps
-insertion delay, SS                 274.4 ps (bound 303 ps)      248.4 ps (bound 266.7 ps)
-register skew, SS and FF            27.6 ps, 26.0 ps             23.0 ps, 18.2 ps
-SRAM clock ahead of the mean, SS    28.8-37.7 ps                 28.1-33.9 ps
-SRAM clock ahead of the mean, FF    15.0-25.4 ps                 20.9-26.5 ps
+cell flavours                       LVT and RVT                  LVT; SLVT on the two top levels
+                                                                 of the clock trunk and of the
+                                                                 SRAM tree with its chain cell
+                                                                 (5) and on cells of paths that
+                                                                 missed after routing (35), 0.04%
+                                                                 of cells
+placed cells, spares aside          87,192                       94,054
+setup slack, SS                     +18.7 ps                     +7.3 ps
+hold slack, FF                      +8.7 ps                      +7.6 ps
+insertion delay, SS                 280.9 ps (bound 303 ps)      258.3 ps (bound 266.7 ps)
+register skew, SS and FF            24.8 ps, 18.0 ps             16.0 ps, 13.3 ps
+SRAM clock ahead of the mean, SS    29.6-35.5 ps                 27.2-32.7 ps
+SRAM clock ahead of the mean, FF    18.9-25.0 ps                 21.6-27.7 ps
 M8 supply straps                    1.6 um at 9.72 um            1.43 um at 4.86 um
-power at the workload               174.1 mW (estimate)          194.5 mW (estimate)
+power at the workload               174.7 mW (estimate)          194.3 mW (estimate)
 static IR drop, VDD and VSS         2.69%, 2.30% (estimate)      2.09%, 2.23% (estimate)
 ==================================  ===========================  =================================
+
+With the spares in, the flow took only the two top levels of the grade's
+clock trunk to SLVT (latest register 247.2 ps against its aim of 251.7 ps)
+and the SRAM tree with it, five clock cells in place of the 407 of release
+1.2.
 
 The M8 straps stand at half the M9 pitch because the grade's drop peaked
 on the SRAMs' supply pins at 2.98% with the base's grid. The M9 straps, and

@@ -41,6 +41,9 @@ r28-g1250-closure     whole sign-off   +6.9 ps         0      +6.5 ps       --  
 r29-release           whole sign-off   three, as r23   0      as r23, r28   --        0    --
 r30-spares            whole sign-off   +18.7 ps        0      +8.7 ps       --        0    12,222 um2
 r31-meco              sign-off, part   +18.7 ps        0      +8.7 ps       --        0    12,222 um2
+r32-release           whole sign-off   four, as r30,   0      four          --        0    --
+                                       r31 and +17.1,
+                                       +7.3 ps
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and

@@ -103,12 +103,6 @@ register                  setup SS, base   setup SS, fixed  hold FF, base   hold
 ``response[1]``           1,971.5 ps       1,944.6 ps       44.6 ps         35.9 ps
 ========================  ===============  ===============  ==============  ==============
 
-In the same run, sign-off's timing of the fixed base gave the base's worst
-paths: +18.7 ps of setup at SS from ``u_dec_core.u_fg_array.g_path[2].u_slice.result[10]``
-to ``u_dec_core.g_leaf[2].u_leaf_unit.tree_penalty_u01[0][6]``, and +8.7 ps
-of hold at FF from ``u_dec_core.u_sorter.g_level[14].data[273]`` to
-``data[290]`` of the same level, with all 42 slack items passed.
-
 The first whole sign-off of the fixed base was stopped after its bench
 check failed all twelve runs on ``ID reads 50440502, expected 50440501``.
 It had taken the testbench copy in ``build/meco/tb`` that an earlier
@@ -116,3 +110,9 @@ It had taken the testbench copy in ``build/meco/tb`` that an earlier
 ``make signoff`` runs ``meco-rtl`` ahead of the fixed base's sign-off, and
 the whole sign-off of the fixed base ran again in the release
 (``r32-release``).
+
+The stopped run's timing of the fixed base, which had passed all 42 slack
+items, gave the base's worst paths: +18.7 ps of setup at SS from ``u_dec_core.u_fg_array.g_path[2].u_slice.result[10]``
+to ``u_dec_core.g_leaf[2].u_leaf_unit.tree_penalty_u01[0][6]``, and +8.7 ps
+of hold at FF from ``u_dec_core.u_sorter.g_level[14].data[273]`` to
+``data[290]`` of the same level.
