@@ -75,3 +75,7 @@ CI (``.ci/run``, empty HOME) passed on a fresh clone of ``caa8f9b`` in 44
 minutes, beside the release run, with the fixed base's lock, design and
 bench checks in it (bench 16 of 16, admission gap 26 cycles), and its base
 layout gave the recorded slack (+18.7 ps setup, +8.7 ps hold).
+
+``make handoff`` on the same clone then wrote the views of all four layouts
+in 3 minutes, the fixed base's change list beside its views, and each scan
+DEF agreed with its shift test on 16 of 16 chains.
