@@ -34,7 +34,8 @@ Findings
      - serious
      - Beats of the next codeword are taken only while the decoder is idle or
        in the last 400 cycles of its schedule (``admit`` from ``tree_ctrl``).
-       Latency at most about 2,250 cycles.
+       Latency at most about 2,250 cycles for the PDCCH patterns of
+       TS 38.212.
      - bench run ``workload``: ``n512_latency_cycles`` and
        ``n512_interval_cycles``, bound at 2,600 by the locked goals
    * - R2

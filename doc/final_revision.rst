@@ -110,10 +110,20 @@ otherwise hold off the stop while every sort saw only invalid candidates.
 On ``stop`` the tree controller issues no more operations, drops the leaves
 already in its pipeline, releases the LLR slot if the root's g has not yet
 done so, and closes the codeword in the same cycle in which the last leaf
-would have closed it. A codeword that stops at leaf q therefore leaves the
-decoder exactly when a codeword whose last leaf is q would. The traceback
-treats it like a descriptor error: no backward pass, and one status word, in
-order with the other codewords, with
+would have closed it. For a codeword that stops at leaf q, the schedule
+length D of the specification (Tree traversal) becomes
+
+    D_q = B + 4q + 5⌊q/4⌋ + 6⌊q/8⌋ + 8⌊q/16⌋ + 16⌊q/32⌋ + 32⌊q/64⌋ + 8e + 9o
+
+with B = 36, 52 or 84 for N = 128, 256 or 512, and e and o the numbers of
+information leaves with an even and an odd index among leaves 0 to q - 1 (leaf
+q itself always carries information). The codeword closes D_q + 20 cycles
+after its decode start, as one that runs to its last leaf closes D + 20 cycles
+after it. The decoder is idle from the next cycle, which opens the admission
+of the next codeword's beats (polar_dec interface, Flow control and
+throughput), and a waiting codeword's decode starts D_q + 22 cycles after the
+stopped one's. The traceback treats it like a descriptor error: no backward
+pass, and one status word, in order with the other codewords, with
 
 ===============  =======
 field            value

@@ -3,7 +3,7 @@ polar_dec specification
 
 polar_dec is the PDCCH polar decoder of the modem. It is a multibit
 successive-cancellation list (SCL) decoder that decides four bits in each
-leaf step, built with ``LIST_SIZE`` = 4 paths (see List size). It takes one
+leaf step, built with ``LIST_SIZE`` = 5 paths (see List size). It takes one
 descriptor and the N channel LLRs of a codeword (N = 128, 256 or 512), decodes
 the DCI, checks its CRC-24C with the RNTI mask, and returns the payload
 followed by one status word. The
@@ -123,11 +123,12 @@ bitonic procedures:
 
 Pair rule. For one path, the 16 candidates form 8 pairs that share u0, u1 and
 u2 (prefix q = u0 + 2 u1 + 4 u2). In each pair the candidate whose u3 equals
-the hard decision of L3 (computed for that prefix) is called first. A two-wire
-sort with up true places the first candidate on the lower wire, and with up
-false on the upper wire. No metric is compared here: the sub-tree already
-orders the pair, except in saturated and frozen cases, which the rule defines
-this way in the model as in the RTL.
+the hard decision of L3 (computed for that prefix) is called first. When u3
+is frozen in the leaf, the u3 = 0 candidate is first. A two-wire sort with up
+true places the first candidate on the lower wire, and with up false on the
+upper wire. No metric is compared here: the sub-tree already orders the pair,
+except in saturated cases, which the rule defines this way in the model as in
+the RTL.
 
 Per-path pruning. Wires 0 to 7 hold prefixes 0 to 3 (pair q on wires 2q and
 2q + 1, in the order the pair rule gives for the sort that contains them) and are sorted with up true; wires 8 to 15 hold prefixes 4 to 7 and are
@@ -322,10 +323,12 @@ the first write of a stage points every path at its own memory for that
 stage. Each path's crossbar select is worked out in the read cycle and
 registered, so the crossbar cycle waits only for the memory data.
 
-Because the schedule depends only on N and the pattern, its length is exact.
-It is counted during the pattern copy and loads the admission counter: 215,
-455 or 967 cycles for N = 128, 256 or 512, plus 8 for each information leaf
-with an even index and 9 for each odd one (6 for the last).
+Because the schedule depends only on N and the pattern, its length D is
+exact. It is counted during the pattern copy and loads the admission counter:
+215, 455 or 967 cycles for N = 128, 256 or 512, plus 8 for each information
+leaf with an even index and 9 for each odd one (6 for the last). A waiting
+codeword's decode starts D + 22 cycles after the previous decode start,
+unless back-pressure on the output holds the decoder.
 
 Partial sums
 ~~~~~~~~~~~~
@@ -354,8 +357,9 @@ cycles  step
 ======  ===============================================================
 
 An all-frozen leaf skips the sorter and writes no traceback word; the next
-leaf's LLRs are ready 4 cycles after it. Measured from decode start to the end
-of the traversal, with the pattern copy included:
+leaf's LLRs are ready 4 cycles after it. Measured on the model's
+polarization-weight test patterns (``weight_pattern()``), from decode start
+to the end of the traversal, with the pattern copy included:
 
 ===============================================  ======
 case                                             cycles
