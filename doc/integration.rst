@@ -39,8 +39,9 @@ change to software.
 
 A codeword keeps the enable that was sampled when its descriptor was
 accepted. A ``CONTROL`` write reaches the core through the ring's write queue,
-so it applies to the descriptors accepted after it has landed, and a change
-never affects a codeword already in flight.
+so it applies to the descriptors accepted after it has taken effect in the
+core, within the bound that the interface gives (polar_dec interface,
+Registers), and a change never affects a codeword already in flight.
 
 With the enable set, a codeword whose paths have all failed a CRC bit stops
 early and returns one status word with ``early_stop`` = 1, ``crc_pass`` = 0,
@@ -552,10 +553,10 @@ of the block each VDD strap on M8 has a second one beside it, which the
 top's ECO stage adds after routing to keep the drop at the path memories
 within 3%.
 
-A 512-LLR codeword that finds the decoder idle gives its status 2,006
-cycles after its last LLR beat, and back-to-back codewords come every 1,505
-cycles, against the base's 1,949 and 1,451, because every information leaf
-takes one cycle more behind the block's input register.
+With codewords of N = 512 and K = 164 offered back to back, a codeword gives
+its status 2,006 cycles after its last LLR beat and the status words come
+1,504 cycles apart, against the base's 1,949 and 1,450, because every
+information leaf takes one cycle more behind the block's input register.
 
 The derivative is built in two levels, and a parent takes the top's views,
 in which the block is a macro. ``make VARIANT=list_select views`` writes the

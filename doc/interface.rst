@@ -9,9 +9,9 @@ in the specification (Decoding algorithm).
 Ports
 -----
 
-============================  =====  ==========  =============================================
+============================  =====  ==========  ========================================================================
 port                          dir    clock       function
-============================  =====  ==========  =============================================
+============================  =====  ==========  ========================================================================
 ``core_clk``                  in                 decoder clock, 1.1 GHz
 ``core_rst_n``                in     async       decoder reset, active low
 ``desc_valid``                in     core_clk    descriptor valid
@@ -36,8 +36,8 @@ port                          dir    clock       function
 ``scan_en``                   in                 scan shift enable
 ``scan_mode``                 in                 scan mode: holds both internal resets released
 ``scan_in[15:0]``             in                 scan chain inputs (chain 15 on ring_clk)
-``scan_out[15:0]``            out                scan chain outputs
-============================  =====  ==========  =============================================
+``scan_out[15:0]``            out                scan chain outputs: 0 in the RTL, the last flop of chain i in the layout
+============================  =====  ==========  ========================================================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0. Every output is
 driven from a register. Each valid/ready pair follows the usual rule: a
@@ -99,21 +99,23 @@ bits     field           meaning
 Flow control and throughput
 ---------------------------
 
-``desc_ready`` is 1 while the block can store one more descriptor. It holds two
+``desc_ready`` is 1 while the block can store one more descriptor. The block
+holds one descriptor ahead of its beats, so a source must send a codeword's
+beats without waiting for the next descriptor to be taken. It holds two
 codewords' LLRs (one decoding, one waiting). The beats of the next codeword
 are taken only while a slot is free, no filled codeword is waiting for the
-decoder, and the decoder is either idle or within the last 400 cycles of the
-codeword it is decoding; a codeword therefore waits for at most 400 decode
-cycles after its last beat.
+decoder, and the decoder is either idle or, after the pattern copy of the
+codeword it is decoding, within its last 400 cycles; a codeword therefore
+waits for at most 400 decode cycles after its last beat.
 
-A codeword with a descriptor error ends in the cycle after its check. In
-that cycle the admission for the next codeword's beats still follows the
-schedule length counted from the pattern words that the decoder copied,
-even when the error is that the pattern is not loaded. Those words are
-whatever the pattern memory holds at that index, unknown after power-up,
-so the next codeword's beats may be taken one cycle later than after a
-loaded pattern. Software that wants exact cycles can write words 0 to 14
-of every unused pattern once after power-up, which leaves it unloaded.
+A codeword with a descriptor error ends in the cycle after its check. In that
+cycle the admission for the next codeword's beats still follows the schedule
+length counted from the pattern words that the decoder copied (for length 3,
+as for N = 128), even when the error is that the pattern is not loaded. Those
+words are whatever the pattern memory holds at that index, unknown after
+power-up, so the next codeword's beats may be taken one cycle later than after
+a loaded pattern. Software that wants exact cycles can write words 0 to 14 of
+every unused pattern once after power-up, which leaves it unloaded.
 
 The fixed base (``ID`` 0x5044_0502) admits the next codeword's beats from the
 cycle after an error's check, as if the decoder were idle, whatever the
@@ -128,10 +130,12 @@ its cycles.
 
 With ``out_ready`` and ``sts_ready`` held at 1, the status word of a 512-LLR
 codeword is taken at most 2,600 ``core_clk`` cycles after its last LLR beat,
-also when codewords are offered back to back. Back-pressure on ``out`` or
-``sts`` holds the output; decoding continues until the traceback store holds
-a finished codeword that cannot be sent, and then the decoder waits, which in
-turn stops ``llr_ready``. No data is ever dropped by back-pressure.
+also when codewords are offered back to back, for a pattern with at most 104
+information leaves in its first 512 bits (a PDCCH pattern of TS 38.212 has at
+most 55). Back-pressure on ``out`` or ``sts`` holds the output; decoding
+continues until the traceback store holds a finished codeword that cannot be
+sent, and then the decoder waits, which in turn stops ``llr_ready``. No data
+is ever dropped by back-pressure.
 
 Ring
 ----
@@ -140,7 +144,8 @@ The ring is a daisy chain of 16-bit flits on ``ring_clk`` without
 back-pressure. Each station registers every flit once, so a flit leaves one
 cycle after it arrives. A frame is three flits on consecutive cycles: a header,
 then data bits 15:0, then data bits 31:16. Frames may follow each other
-without a gap.
+without a gap. A frame ends at the rising ``ring_clk`` edge that samples its
+last flit.
 
 ========  ===========  =============================================================
 bits      field        meaning
@@ -168,8 +173,8 @@ address          name           type  contents
 0x000            ``ID``         RO    31:16 0x5044, 15:12 revision (0), 11:8 ``LIST_SIZE``, 7:0 0x01
 0x001            ``CONTROL``    RW    bit 0 reserved (CRC pruning enable in the final revision); bit 0
                                       reads back as last written, other bits read 0
-0x002            ``STATUS``     RO    15:0 status words sent since the core reset, 16 busy (a codeword
-                                      was accepted whose status word has not been sent), 17 writes
+0x002            ``STATUS``     RO    15:0 status words taken since the core reset, 16 busy (a codeword
+                                      was accepted whose status word has not been taken), 17 writes
                                       dropped (cleared by this read)
 0x003            ``PAT_VALID``  RO    bit p: pattern p is loaded
 0x100 to 0x1FF   ``PATTERN``    WO    word w of pattern p at 0x100 + 16p + w; reads return 0
@@ -189,21 +194,34 @@ loaded from its first rewritten word until its last.
 Writes to ``CONTROL`` and ``PATTERN`` reach the decoder through an 8-entry
 first-in first-out queue that drains one entry a cycle, so back-to-back write
 frames at the full ring rate (one every 3 ``ring_clk`` cycles) are never lost.
-``CONTROL`` is sampled when a descriptor is accepted and applies to that
-codeword, which keeps that value whatever a later ``CONTROL`` write or ring
-reset does. ``STATUS`` and ``PAT_VALID`` are copies of core-side state that are
-refreshed about every 10 ``ring_clk`` cycles, so a read can lag a change by
-that much.
+A write takes effect in the core at most 1 ``ring_clk`` and 4 ``core_clk``
+cycles after its frame ends, or 1 ``ring_clk`` and 20 ``core_clk`` cycles
+(23.2 ns at the rated clocks) when a pattern copy holds the queue for its 16
+cycles. Writes ahead of it in the queue add nothing to that, since frames come
+at most one every 3 ``ring_clk`` cycles, and a synchronizer that resolves late
+in silicon adds one ``core_clk`` cycle. A descriptor accepted after the write
+has taken effect carries the new ``CONTROL`` value, and a decode that starts
+after it copies the new pattern word. ``CONTROL`` is sampled when a descriptor
+is accepted and applies to that codeword, which keeps that value whatever a
+later ``CONTROL`` write or ring reset does.
+
+Bits 16:0 of ``STATUS`` and all of ``PAT_VALID`` are copies of core-side
+state, which a four-phase handshake with two synchronizer stages each way
+refreshes. A read returns every change that the core made at least 10
+``ring_clk`` and 6 ``core_clk`` cycles before the edge that samples the
+read frame's header: 12 ``ring_clk`` cycles at the rated clocks, and 14 when
+synchronizers resolve a cycle late in silicon. The dropped bit is the
+ring's own and is read as it stands.
 
 Patterns in use
 ~~~~~~~~~~~~~~~
 
 A codeword reads its pattern when its decode starts, not when its descriptor
 is accepted. While a decode start copies a pattern, queued writes wait; a
-write that is still queued is applied after the copy. Software may rewrite a
-pattern only after every accepted codeword that names it has returned its
-status. A codeword whose pattern is not loaded at its decode start returns an
-error status.
+write that is still queued is applied after the copy, within the bound given
+under Registers. Software may rewrite a pattern only after every accepted
+codeword that names it has returned its status. A codeword whose pattern is
+not loaded at its decode start returns an error status.
 
 Resets
 ------
@@ -219,8 +237,9 @@ domain and both ends of the queue and the status handshake.
 ``out_last`` is cleared by the first rising ``core_clk`` edge after
 ``core_rst_n`` falls. The data outputs ``out_data``, ``sts_data`` and
 ``ring_out_data`` are not reset, so after power-up they are unknown until the
-first word is sent on them. They mean something only while their valid is 1,
-and ``scan_out`` is always 0.
+first word is sent on them. They mean something only while their valid is 1.
+``scan_out`` is 0 in the RTL; in the layout ``scan_out[i]`` is driven from the
+last flop of chain i and toggles in function mode.
 
 =================  ==================================================================================
 reset              effect
@@ -237,15 +256,18 @@ both               Everything above.
 =================  ==================================================================================
 
 After either reset, the queue and the status handshake start again only once
-both domains are out of reset. The ring learns of a core reset through a
-synchronizer, so there is a window at each edge of it: a write frame that ends
-within 3 ``ring_clk`` cycles after ``core_rst_n`` falls can be lost without
-setting the dropped bit, and one that ends within 4 ``ring_clk`` cycles after
-it rises is either applied or dropped with the dropped bit set. A write outside these windows is
-either applied or, while the core is in reset, dropped and flagged. ``CONTROL``
-reads return the ring-side value, which a write updates even while it is
-dropped for the core, so after a core reset the read value and the core copy
-can differ until ``CONTROL`` is written again. After a core reset, software must reload the
+both domains are out of reset. A write waits in the queue before the core
+applies it, and the ring learns of a core reset through a synchronizer, so
+there is a window at each edge of the reset: a write frame that ends from 2
+``ring_clk`` cycles before ``core_rst_n`` falls (5 when a pattern copy holds
+the queue) to 3 cycles after it can be lost without setting the dropped bit,
+and one that ends within 4 ``ring_clk`` cycles after it rises is either
+applied or dropped with the dropped bit set. The windows are counted from the
+reset pin's edge. A write outside these windows is either applied or, while
+the core is in reset, dropped and flagged. ``CONTROL`` reads return the
+ring-side value, which a write updates even while it is dropped for the core,
+so after a core reset the read value and the core copy can differ until
+``CONTROL`` is written again. After a core reset, software must reload the
 patterns and ``CONTROL`` before it sends descriptors that need them.
 
 The first cycle after a reset ends may carry a transfer: the block accepts a
@@ -265,9 +287,13 @@ Every information leaf takes one ``core_clk`` cycle more than in the final
 revision, because the leaves pass the input register of the block
 ``list_select``. A decode therefore takes one cycle more for each
 information leaf (54 for N = 512 and K = 164), and one more at its end when
-its last leaf is all-frozen. The admission window stays exactly the last 400
-cycles of the decode, and the status word of a 512-LLR codeword is still
-taken within 2,600 cycles of its last beat.
+its last leaf is all-frozen. A decode that stops early at leaf q takes the
+D_q of the final revision (polar_dec final revision, Early stop) plus one
+cycle for each information leaf among leaves 0 to q. The admission window
+stays, after the pattern copy, exactly the last 400 cycles of the decode,
+and the status word of a 512-LLR codeword is still taken within 2,600
+cycles of its last beat for a pattern with at most 104 information leaves
+in its first 512 bits.
 
 Block ports
 ~~~~~~~~~~~
