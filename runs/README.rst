@@ -59,6 +59,7 @@ r40-release           whole sign-off   six, as r32,    0      six, as r32,  --  
                                        +13.2 (block),         +10.1
                                        +12.1 (top)            (block),
                                                               +11.0 (top)
+r41-cycle-probes      bench runs       --              --     --            --        --   --
 ====================  ===============  ==============  =====  ============  ========  ===  ============
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) and
