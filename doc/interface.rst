@@ -289,11 +289,13 @@ revision, because the leaves pass the input register of the block
 information leaf (54 for N = 512 and K = 164), and one more at its end when
 its last leaf is all-frozen. A decode that stops early at leaf q takes the
 D_q of the final revision (polar_dec final revision, Early stop) plus one
-cycle for each information leaf among leaves 0 to q. The admission window
-stays, after the pattern copy, exactly the last 400 cycles of the decode,
-and the status word of a 512-LLR codeword is still taken within 2,600
-cycles of its last beat for a pattern with at most 104 information leaves
-in its first 512 bits.
+cycle for each information leaf among leaves 0 to q. As after a descriptor
+error, the admission of the next codeword's beats opens in the cycle in
+which a stopped codeword closes, one cycle earlier than in the final
+revision. The admission window stays, after the pattern copy, exactly the
+last 400 cycles of the decode, and the status word of a 512-LLR codeword is
+still taken within 2,600 cycles of its last beat for a pattern with at most
+104 information leaves in its first 512 bits.
 
 Block ports
 ~~~~~~~~~~~

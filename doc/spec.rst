@@ -796,8 +796,10 @@ cycle later. A decode therefore takes one cycle more for each information
 leaf, and one more at its end if the last leaf is all-frozen. For N = 512
 and K = 164 (54 information leaves) that is 1,501 cycles from decode start
 to the end of the traversal, against 1,447. The count stays exact, so the
-admission window opens 400 cycles before the decoder is idle. Descriptor
-errors are admitted as in the fixed base: the done state counts as idle.
+admission window opens 400 cycles before the decoder is idle. As in the
+fixed base, the done state counts as idle: after a descriptor error or an
+early stop, the admission of the next codeword's beats opens in the cycle
+in which the codeword closes.
 
 ``ID`` reads 0x5044_1802: revision 1, list size 8, low byte 0x02 for the
 admission fix.
